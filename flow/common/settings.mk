@@ -27,8 +27,9 @@ export ADDITIONAL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuff
 
 # Cells
 # Every flip-flop must have a scan twin. DFFHQx4 and DFFLQx4 have none, and DFFASRHQN has no scan
-# version with its set and reset. The platform assigns this list without ?=, hence override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+# version with its set and reset. Synthesis never maps to a scan flip-flop, so SDF* stays usable and
+# timing repair can size the scan flops. The platform assigns this list without ?=, hence override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -41,6 +42,10 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 909
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
+# Groups under eight registers save less than their gate costs.
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS = 8
 
 # Floorplan
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
@@ -51,6 +56,13 @@ export MAX_CLK_ROUTING_LAYER = $(word 2,$($(DESIGN_NAME)_CLOCK_LAYERS))
 # The global placement stage fails on a constraint that matches nothing, an unconstrained endpoint,
 # an illegal macro or an unconnected supply.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/place_checks.tcl
+
+# Clock tree
+# Large LVT buffers keep the tree shallow under the 60 ps clock transition limit.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_SNAPSHOTS = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/sram_clock.tcl
 
 # Reports
 # Metrics reports trace report_checks from every input, which does not end where scan_mode

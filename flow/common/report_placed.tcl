@@ -12,7 +12,11 @@ foreach library $::env(SLOW_LIB_FILES) {
     read_liberty $library
 }
 read_db $database
-puts "report: $database at SS_EOL, func constraints"
+set clocked [expr {[info exists ::env(CLOCKED)] && $::env(CLOCKED)}]
+puts "report: $database at SS_EOL, func constraints, [expr {$clocked ? {propagated} : {ideal}}] clocks"
+if {$clocked} {
+    set ::clock_tree_built 1
+}
 read_sdc sdc/${level}_func.sdc
 
 # Estimate parasitics from placement
@@ -20,6 +24,11 @@ source $::env(LAYER_PARASITICS_FILE)
 set placed [expr {[llength [[ord::get_db_block] getRows]] > 0}]
 if {$placed} {
     estimate_parasitics -placement
+}
+if {$clocked} {
+    set_propagated_clock [all_clocks]
+    report_clock_skew > $output/clock_skew.rpt
+    report_clock_min_period
 }
 
 # Report timing

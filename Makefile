@@ -86,7 +86,7 @@ floorplan-$(1): $(BUILD)/$(1)/floorplan.done
 place-$(1): $(BUILD)/$(1)/place.done
 
 $(BUILD)/$(1)/synth.inputs: FORCE $(KIT_DONE)
-	$$(call record_inputs,$(call design_json,$(1)) $$(call rtl_files,$(1)) $(KIT_DONE) $(flow_settings) flow/$(1)/config.mk flow/$(1)/setup.tcl $(call sdc_files,$(1)) $$(filter %.done,$$^),$(THREADS))
+	$$(call record_inputs,$(call design_json,$(1)) $$(call rtl_files,$(1)) $(KIT_DONE) $(flow_settings) flow/common/synth.tcl flow/$(1)/config.mk flow/$(1)/setup.tcl $(call sdc_files,$(1)) $$(filter %.done,$$^),$(THREADS))
 
 $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.inputs
 	@echo "synth-$(1): started $$$$(date +%T)"
@@ -128,9 +128,62 @@ $(BUILD)/$(1)/resize.done: $(BUILD)/$(1)/resize.inputs
 	cp $(call results,$(1))/3_5_place_dp.odb $(BUILD)/$(1)/resized.odb
 	cp $$< $$@
 
+# Clock tree, routing and the final views
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.done
+grt-$(1): $(BUILD)/$(1)/grt.done
+route-$(1): $(BUILD)/$(1)/route.done
+final-$(1): $(BUILD)/$(1)/final.done
+
+$(BUILD)/$(1)/cts.inputs: FORCE $(BUILD)/$(1)/resize.done
+	$$(call record_inputs,$(BUILD)/$(1)/resize.done flow/common/sram_clock.tcl flow/$(1)/clock.tcl,)
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.inputs
+	@echo "cts-$(1): started $$$$(date +%T)"
+	$$(call orfs,$(1),do-3_place do-3_place.sdc do-4_1_cts do-4_cts)
+	cp $(call results,$(1))/4_cts.odb $(BUILD)/$(1)/cts.odb
+	cp $$< $$@
+
+$(BUILD)/$(1)/grt.inputs: FORCE $(BUILD)/$(1)/cts.done
+	$$(call record_inputs,$(BUILD)/$(1)/cts.done flow/common/fastroute.tcl,)
+
+$(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/grt.inputs
+	@echo "grt-$(1): started $$$$(date +%T)"
+	$$(call orfs,$(1),do-5_1_grt)
+	cp $(call results,$(1))/5_1_grt.odb $(BUILD)/$(1)/grt.odb
+	cp $$< $$@
+
+$(BUILD)/$(1)/route.inputs: FORCE $(BUILD)/$(1)/grt.done
+	$$(call record_inputs,$(BUILD)/$(1)/grt.done,)
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
+	@echo "route-$(1): started $$$$(date +%T)"
+	$$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(call results,$(1))/5_route.odb $(BUILD)/$(1)/routed.odb
+	cp $$< $$@
+
+$(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/route.done
+	$$(call record_inputs,$(BUILD)/$(1)/route.done,)
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.inputs
+	@echo "final-$(1): started $$$$(date +%T)"
+	$$(call orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	for suffix in odb gds v sdc def; do cp $(call results,$(1))/6_final.$$$$suffix $(BUILD)/$(1)/final.$$$$suffix; done
+	cp $$< $$@
+
 report-resized-$(1): $(BUILD)/$(1)/resize.done
 	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=report_resized \
 	  ODB=$(CURDIR)/$(BUILD)/$(1)/resized.odb REPORT_DIR=$(BUILD)/$(1)/report_resized)
+
+.PHONY: report-cts-$(1) report-grt-$(1)
+# These reports read the stage's database as it stands and never start the flow.
+report-cts-$(1):
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=report_cts \
+	  ODB=$(CURDIR)/$(BUILD)/$(1)/cts.odb REPORT_DIR=$(BUILD)/$(1)/report_cts CLOCKED=1)
+
+report-grt-$(1):
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=report_grt \
+	  ODB=$(CURDIR)/$(BUILD)/$(1)/grt.odb REPORT_DIR=$(BUILD)/$(1)/report_grt CLOCKED=1)
 
 .PHONY: report-$(1)
 report-$(1): $(BUILD)/$(1)/place.done
@@ -146,21 +199,27 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Partition abstract for the top
-# Until the partition is routed, its abstract comes from the placed database, so the top's timing
-# through it is an estimate. Each corner's view is written in a session of its own, because with
-# both corners loaded the fast view gets the slow clock-to-output.
+# The views come from the routed partition. PARTITION_VIEWS_FROM=place takes them from the placed
+# database instead, so that the top can be placed early, and the top's timing through them is then
+# an estimate. Each corner's view is written in a session of its own, because with several corners
+# loaded the fast view gets the slow clock-to-output.
+PARTITION_VIEWS_FROM ?= final
 PARTITION_ABSTRACT := $(BUILD)/dslash_rhs/abstract
+abstract_stage := $(if $(filter place,$(PARTITION_VIEWS_FROM)),place,final)
+abstract_stem := $(if $(filter place,$(PARTITION_VIEWS_FROM)),3_3_place_gp,6_final)
 .PHONY: abstract-dslash_rhs
 abstract-dslash_rhs: $(BUILD)/dslash_rhs/abstract.done
 
-$(BUILD)/dslash_rhs/abstract.inputs: FORCE $(BUILD)/dslash_rhs/place.done
-	$(call record_inputs,$(BUILD)/dslash_rhs/place.done,3_3_place_gp)
+$(BUILD)/dslash_rhs/abstract.inputs: FORCE $(BUILD)/dslash_rhs/$(abstract_stage).done
+	$(call record_inputs,$(BUILD)/dslash_rhs/$(abstract_stage).done flow/common/abstract.tcl,$(abstract_stem))
 
 $(BUILD)/dslash_rhs/abstract.done: $(BUILD)/dslash_rhs/abstract.inputs
 	@echo "abstract-dslash_rhs: started $$(date +%T)"
-	$(call orfs,dslash_rhs,do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow)
-	$(call orfs,dslash_rhs,do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=typ)
-	$(call orfs,dslash_rhs,do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=fast)
+	rm -f $(call results,dslash_rhs)/dslash_rhs.lef $(call results,dslash_rhs)/dslash_rhs_*.lib
+	for corner in slow typ fast; do \
+	  $(call orfs,dslash_rhs,run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_SOURCE=$(abstract_stem) CORNERS=$$corner); \
+	done
 	mkdir -p $(PARTITION_ABSTRACT)
 	cp $(call results,dslash_rhs)/dslash_rhs.lef $(addprefix $(call results,dslash_rhs)/dslash_rhs_,slow.lib typ.lib fast.lib) \
 	  $(PARTITION_ABSTRACT)/
@@ -202,6 +261,21 @@ test-kit-compare: $(KIT_DONE)
 
 FORCE:
 
+# Bump feed points for the top's IR-drop analysis
+.PHONY: bump-sources test-bump-sources
+bump-sources: $(BUILD)/dslash_tile/floorplan.done
+	BUMP_ODB=$(BUILD)/dslash_tile/floorplan.odb BUMP_TOML=signoff/dslash_tile_bumps.toml \
+	  openroad -no_splash -exit scripts/power/bump_sources.tcl
+
+test-bump-sources: $(BUILD)/dslash_rhs/floorplan.done
+	@if BUMP_ODB=$(BUILD)/dslash_rhs/floorplan.odb BUMP_TOML=$(BUILD)/dslash_rhs/bumps_bad.toml \
+	    openroad -no_splash -exit scripts/power/bump_sources.tcl > $(BUILD)/dslash_rhs/bumps_bad.log 2>&1; then \
+	  echo "test-bump-sources: the partition, which has no M9 mesh, passed"; exit 1; \
+	else \
+	  grep "^bump sources: FAIL" $(BUILD)/dslash_rhs/bumps_bad.log; \
+	  echo "test-bump-sources: the partition, which has no M9 mesh, failed, as it must"; \
+	fi
+
 # Four-state run after reset
 .PHONY: four-state test-four-state
 four-state:
@@ -234,3 +308,6 @@ test-scan-shift: $(BUILD)/dslash_rhs/place.done
 	else \
 	  tail -n 20 $(BUILD)/scan_shift/bad.log; echo "test-scan-shift: the bad case failed for another reason"; exit 1; \
 	fi
+
+# Reports on routed databases
+include scripts/report/reports.mk

@@ -1,4 +1,4 @@
-include = "signoff/dslash_tile.limits.toml"
+include = ["signoff/dslash_tile.limits.toml", "signoff/dslash_tile_bumps.toml"]
 design = "design.json"
 patience = 3
 

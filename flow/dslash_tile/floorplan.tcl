@@ -63,6 +63,21 @@ foreach partition $partitions slot $slots {
     puts "floorplan: [$partition getName] at ([um $x], [um $y]) $orientation"
 }
 
+# Keep the hub's logic out of the channels
+# The channels carry the AXI port, clocks, scan and the partitions' own wiring, and only M7 crosses
+# the partitions. Soft blockages keep global placement out of them, and repair buffers may still
+# land there.
+set lower_top [expr {$margin + $slot_height}]
+set channel_boxes [list \
+    [list [expr {$margin + $slot_width}] 0 [expr {$margin + $slot_width + $channel}] $lower_top] \
+    [list [expr {$margin + 2 * $slot_width + $channel}] 0 [expr {$margin + 2 * $slot_width + 2 * $channel}] $lower_top] \
+    [list 0 $lower_top [expr {$margin + $slot_width}] [expr {$lower_top + $channel}]]]
+foreach box $channel_boxes {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+    puts "floorplan: soft blockage over the channel from ([um [lindex $box 0]], [um [lindex $box 1]]) to ([um [lindex $box 2]], [um [lindex $box 3]])"
+}
+
 # Place the link SRAMs along the top of the hub
 # The flits enter on the notch's vertical edge, so the four SRAMs stand at the hub's right end with
 # their pins, on the left edge, facing 7 um pin channels.
@@ -98,3 +113,6 @@ place_pin_run $block bottom M5 [expr {$left_mouth - [llength $axi_ports] * $mout
 set control_patterns {core_clk core_rst_n ctrl_rst_n ctrl_phase scan_en scan_mode scan_in[*] scan_out[*]}
 set control_ports [ports_in_order $control_patterns]
 place_pin_run $block bottom M5 [expr {$right_mouth - [llength $control_ports] * $mouth_pitch / 2}] $mouth_pitch $control_patterns
+
+# Swap in the scan flip-flops
+source $::env(PROJECT_ROOT)/flow/common/scan.tcl

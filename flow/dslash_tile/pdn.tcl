@@ -15,8 +15,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+
+# Align the M8 and M9 strap pairs with the bump grid
+# Bumps stand on a 50 um grid at 25 um from the die's corner. A VDD and VSS strap pair every 25 um,
+# within 2 um of each bump row and column, puts a strap of both rails under every 16 um pad.
+set core_box [[ord::get_db_block] getCoreArea]
+set core_x [ord::dbu_to_microns [$core_box xMin]]
+set core_y [ord::dbu_to_microns [$core_box yMin]]
+set pair_offset [expr {25.0 - 1.6 - 0.8}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 \
+    -offset [expr {fmod($pair_offset - $core_y + 25.0, 25.0)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 \
+    -offset [expr {fmod($pair_offset - $core_x + 25.0, 25.0)}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -168,27 +168,51 @@ def extremes_case(rng, planes):
     return vectors, links
 
 
-# Seed, builder and planes per sweep
+# Plane endings
+# Each plane of the stream ends with the last words of one RHS, so that this RHS
+# completes the plane well after the others. Its partition then holds up the first
+# site of any output plane that waits for this plane.
+CLOSING_WORDS = 16
+
+
+def close_planes(words, offset):
+    """Move the last CLOSING_WORDS words of RHS (plane + offset) mod 4 to the end of each plane."""
+    words_per_plane = model.RHS_COUNT * model.SITES_PER_PLANE
+    closed = []
+    for first in range(0, len(words), words_per_plane):
+        plane_words = words[first:first + words_per_plane]
+        closing_rhs = (first // words_per_plane + offset) % model.RHS_COUNT
+        positions = [index for index, word in enumerate(plane_words)
+                     if model.decode_vector(word)[2] == closing_rhs][-CLOSING_WORDS:]
+        moved = set(positions)
+        closed.extend(word for index, word in enumerate(plane_words) if index not in moved)
+        closed.extend(plane_words[index] for index in positions)
+    return closed
+
+
+# Seed, builder, planes per sweep and plane-ending offset
 # Thirteen planes give output planes 3 to 9, so planes 8 to 12 must wait for the
 # reads of output planes 3 to 7, and output planes 8 and 9 sit in banks 0 and 1
-# after the bank index wraps.
+# after the bank index wraps. A sweep's first site waits for plane 6, which the
+# offsets close with RHS 0, 1, 2 and 3 in random, long, pointsource and extremes.
+# The long case also closes plane 9, where the bench starves the window, with RHS 0.
 CASES = {
-    "random": (0x5EED0001, random_case, 8),
-    "pointsource": (0x5EED0002, pointsource_case, 8),
-    "extremes": (0x5EED0003, extremes_case, 8),
-    "long": (0x5EED0004, random_case, 13),
+    "random": (0x5EED0001, random_case, 8, 2),
+    "pointsource": (0x5EED0002, pointsource_case, 8, 0),
+    "extremes": (0x5EED0003, extremes_case, 8, 1),
+    "long": (0x5EED0004, random_case, 13, 3),
 }
 
 
 def build_case(name, lanes):
     """Return the case's file texts and its results."""
-    seed, builder, planes = CASES[name]
+    seed, builder, planes, closing_offset = CASES[name]
     rng = random.Random(seed)
     vectors, links = builder(rng, planes)
 
     results = model.compute_sweep(vectors, links)
     reserved_seed = seed + 1 if builder is random_case else None
-    vector_words = model.vector_stream(vectors, seed + 2, reserved_seed)
+    vector_words = close_planes(model.vector_stream(vectors, seed + 2, reserved_seed), closing_offset)
     flits = model.link_stream(links, planes, lanes)
     words = model.result_words(results)
     meta = [planes, len(vector_words), len(flits), len(words)]

@@ -12,6 +12,9 @@ module dslash_tile_tb;
   localparam int FIRST_OUTPUT_PLANE = 3;
   localparam int BANKS = 8;
   localparam int ORDER_BOUND_SITE = 248;
+  localparam int RELEASE_LEAD = 20;
+  localparam int SWEEP_RELEASE_LEAD = 18;
+  localparam int RESTART_LIMIT = 121;
   localparam int RESET_CYCLES = 4;
   localparam int CREDITS = 256;
   localparam real GOAL_CYCLES_PER_RESULT = 75.78;
@@ -189,6 +192,7 @@ module dslash_tile_tb;
   assign axi_rready = scramble ? scramble_axi_valid[5] : master_rready;
 
   logic checks_on = 1'b1;
+  logic exact_timing = 1'b1;
   logic drivers_on;
   assign drivers_on = !scramble;
 
@@ -545,23 +549,31 @@ module dslash_tile_tb;
   // later sweep waits for the last output plane of the sweep before. A word taken before the
   // result of site 248 of that output plane has left came at least seven site times before the
   // plane's last site was issued, far more than any port latency.
+  // With the sink at full rate the bound is exact. plane_read_done leaves a partition 20 cycles
+  // ahead of the result of the same site (66 and 86 cycles after its site_go). The hub turns
+  // either into a port event in three cycles (return stage, plane count and ready register, or
+  // return stage, FIFO and output register), and sweep_start adds two more at a sweep boundary.
   task automatic check_fill_order(input int sweeps);
     int     sweep;
     int     plane;
     int     output_sweep;
     int     output_plane;
     int     bound_index;
+    int     release_lead;
     longint taken;
     longint bound;
+    longint last_read;
     for (int stream_plane = 1; stream_plane < sweeps * case_planes; stream_plane++) begin
       sweep = stream_plane / case_planes;
       plane = stream_plane % case_planes;
       if (plane >= BANKS) begin
         output_sweep = sweep;
         output_plane = plane - 5;
+        release_lead = RELEASE_LEAD;
       end else if (plane == 0) begin
         output_sweep = sweep - 1;
         output_plane = case_planes - 4;
+        release_lead = SWEEP_RELEASE_LEAD;
       end else begin
         continue;
       end
@@ -569,28 +581,43 @@ module dslash_tile_tb;
                     ((output_plane - FIRST_OUTPUT_PLANE) * SITES_PER_PLANE + ORDER_BOUND_SITE) * 4;
       taken = u_vec.plane_first_cycle[stream_plane];
       bound = u_sink.result_cycles[bound_index];
-      note($sformatf("sweep %0d plane %0d: first word taken at %0d, site %0d of output plane %0d left at %0d",
-                     sweep, plane, taken, ORDER_BOUND_SITE, output_plane, bound));
+      last_read = u_sink.result_cycles[bound_index + (SITES_PER_PLANE - 1 - ORDER_BOUND_SITE) * 4] -
+                  longint'(release_lead);
+      note($sformatf("sweep %0d plane %0d: first word taken at %0d, site %0d of output plane %0d left at %0d, bank free at %0d",
+                     sweep, plane, taken, ORDER_BOUND_SITE, output_plane, bound, last_read));
       if (taken < 0) fail($sformatf("no word of sweep %0d plane %0d was taken", sweep, plane));
       else if (taken <= bound)
         fail($sformatf("sweep %0d plane %0d was taken at %0d, before output plane %0d was read",
                        sweep, plane, taken, output_plane));
+      else if (exact_timing && taken < last_read)
+        fail($sformatf("sweep %0d plane %0d was taken at %0d, %0d cycles before its bank was free",
+                       sweep, plane, taken, last_read - taken));
     end
   endtask
 
   // Check that no output plane started before its last plane was in
   // The first site of output plane t may be issued only once plane t + 3 is complete in every
   // partition, and its result leaves at least RESULT_LATENCY cycles after the issue.
+  // A plane whose first site waited for that plane must also start without delay. The last word
+  // reaches the partitions as plane_filled 4 cycles after it is taken, and their site_ready is
+  // back at the sequencer 22 cycles later (16 look-ahead reads, read latency, return stage). A
+  // site issued then has its first result at the port RESULT_LATENCY + 6 cycles later, 118 cycles
+  // in all, and the wait for an issue slot adds up to 3.
   task automatic check_window_fill(input int sweeps);
     int     stream_plane;
     int     first_index;
     int     checked;
+    int     restarts;
+    logic   waited;
     longint filled;
     longint first_result;
     longint margin;
     longint least_margin;
+    longint most_restart;
     checked = 0;
+    restarts = 0;
     least_margin = -1;
+    most_restart = -1;
     for (int sweep = 0; sweep < sweeps; sweep++) begin
       for (int plane = FIRST_OUTPUT_PLANE; plane <= case_planes - 4; plane++) begin
         stream_plane = sweep * case_planes + plane + 3;
@@ -607,10 +634,25 @@ module dslash_tile_tb;
                          sweep, plane, first_result, margin, plane + 3));
         if (least_margin < 0 || margin < least_margin) least_margin = margin;
         checked = checked + 1;
+
+        // Check the restart of a plane that waited for its window
+        waited = plane == FIRST_OUTPUT_PLANE ||
+                 first_result - u_sink.result_cycles[first_index - 4] > longint'(SITE_CYCLES);
+        if (exact_timing && waited) begin
+          note($sformatf("sweep %0d output plane %0d waited for plane %0d: first result %0d cycles after its last word",
+                         sweep, plane, plane + 3, margin));
+          if (margin > longint'(RESTART_LIMIT))
+            fail($sformatf("sweep %0d output plane %0d: first result %0d cycles after plane %0d was complete, more than %0d",
+                           sweep, plane, margin, plane + 3, RESTART_LIMIT));
+          if (margin > most_restart) most_restart = margin;
+          restarts = restarts + 1;
+        end
       end
     end
     note($sformatf("%0d output planes checked against the completion of their last plane, least margin %0d cycles",
                    checked, least_margin));
+    if (exact_timing)
+      note($sformatf("%0d restarts after a wait for the window, the slowest %0d cycles", restarts, most_restart));
   endtask
 
   task automatic finish_run(input int sweeps, input logic check_done);
@@ -671,6 +713,10 @@ module dslash_tile_tb;
     longint pause_end;
     int     flits_before;
     watchdog_limit = 120000;
+
+    // Skip the exact timing checks, which need a sink at full rate
+    exact_timing = 1'b0;
+
     load_case("random");
     u_vec.configure(30, 32'(seed) * 7 + 1);
     u_sink.configure(70, 32'(seed) * 11 + 3);

@@ -44,3 +44,8 @@ reason = "scan chains are stitched by the flow after global placement; the RTL d
 [[macro]]
 name = "fakeram_256x64"
 lib = { SS_EOL = "build/kit/SS_EOL/fakeram_256x64_SS_EOL.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no clock divider or reset synchronizer for scan_mode to bypass; the port stays so that every partition copy has the top's scan control set"

@@ -1,10 +1,14 @@
-// Scan shift through the placed partition
+// Scan shift testbench
 
 module scan_shift_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+`ifdef SCAN_TILE
+  localparam int CHAINS = 10;
+`else
   localparam int CHAINS = 2;
+`endif
   localparam int MAX_BITS = 16384;
   localparam int REPORT_CYCLES = 512;
   localparam int SEARCH_RANGE = 4;
@@ -18,37 +22,77 @@ module scan_shift_tb;
       core_clk = ~core_clk;
     end
 
-  // Shift mode with the functional inputs held low
+  // Shift mode with the functional inputs held low and the resets released
+  // The scan controls are set at time zero, not declared constant, so that the simulator keeps the
+  // functional logic and the clock gates' enables live.
   logic              core_rst_n = 1'b1;
-  logic              scan_en = 1'b1;
-  logic              scan_mode = 1'b1;
+  logic              scan_en;
+  logic              scan_mode;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
-  logic              site_ready;
-  logic              plane_read_done;
-  logic              result_valid;
-  logic [103:0]      result_data;
 
+`ifdef SCAN_TILE
+  logic ctrl_rst_n = 1'b1;
+
+  dslash_tile u_dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .ctrl_rst_n  (ctrl_rst_n),
+    .ctrl_phase  (),
+    .lnk_valid   (1'b0),
+    .lnk_data    ('0),
+    .crd_valid   (),
+    .crd_link_up (),
+    .vec_valid   (1'b0),
+    .vec_ready   (),
+    .vec_data    ('0),
+    .res_valid   (),
+    .res_ready   (1'b0),
+    .res_data    (),
+    .axi_awvalid (1'b0),
+    .axi_awready (),
+    .axi_awaddr  ('0),
+    .axi_wvalid  (1'b0),
+    .axi_wready  (),
+    .axi_wdata   ('0),
+    .axi_wstrb   ('0),
+    .axi_bvalid  (),
+    .axi_bready  (1'b0),
+    .axi_bresp   (),
+    .axi_arvalid (1'b0),
+    .axi_arready (),
+    .axi_araddr  ('0),
+    .axi_rvalid  (),
+    .axi_rready  (1'b0),
+    .axi_rdata   (),
+    .axi_rresp   (),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+`else
   dslash_rhs u_dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .site_go         (1'b0),
-    .site_ready      (site_ready),
+    .site_ready      (),
     .sweep_start     (1'b0),
     .plane_filled    (1'b0),
-    .plane_read_done (plane_read_done),
+    .plane_read_done (),
     .bcast_data      ('0),
     .fill_valid      (1'b0),
     .fill_bank       (3'd0),
     .fill_addr       (8'd0),
     .fill_data       ('0),
-    .result_valid    (result_valid),
-    .result_data     (result_data),
+    .result_valid    (),
+    .result_data     (),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
+`endif
 
   int  lengths [CHAINS];
   bit  inverted [CHAINS];
@@ -86,6 +130,9 @@ module scan_shift_tb;
   initial begin
     string summary;
     int chain_count;
+
+    scan_en = 1'b1;
+    scan_mode = 1'b1;
 
     // Read the expected chains
     if (!$value$plusargs("chains=%d", chain_count) || chain_count != CHAINS) begin
@@ -181,7 +228,7 @@ module scan_shift_tb;
                  chain, wrong, pattern_bits, lengths[chain], polarity(inverted[chain]), first);
         if (best_wrong == 0)
           $display("scan-shift: chain %0d output follows a length of %0d, %s", chain, best_length,
-                   polarity(best_invert));
+                   polarity(best_invert[0]));
         else
           $display("scan-shift: chain %0d output follows no length within %0d of %0d", chain, SEARCH_RANGE,
                    lengths[chain]);

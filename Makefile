@@ -37,7 +37,10 @@ help:
 	@echo "make resize-LEVEL             slew repair and detailed placement after global placement"
 	@echo "make report-resized-LEVEL     the same report on the repaired placement"
 	@echo "make four-state               four-state run of the top after reset; test-four-state shows it failing"
-	@echo "make scan-shift               shift through both chains of the placed partition; test-scan-shift shows it failing"
+	@echo "make scan-shift               shift through every chain of both placed levels; test-scan-shift shows it failing"
+	@echo "make scan-shift-final         the same on the final netlists"
+	@echo "make cts-LEVEL, grt-LEVEL, route-LEVEL, eco-LEVEL, final-LEVEL   the stages after placement"
+	@echo "make handoff                  the hand-off views; make signoff rebuilds to GDS and runs every sign-off check"
 	@echo "make report-LEVEL             timing at SS_EOL, congestion, a layout picture and stage run times"
 	@echo "make check-floorplan          floorplan and scan targets on the placed partition"
 	@echo "make test-floorplan-check     the floorplan check on a bad case, which must fail"
@@ -136,7 +139,7 @@ route-$(1): $(BUILD)/$(1)/route.done
 final-$(1): $(BUILD)/$(1)/final.done
 
 $(BUILD)/$(1)/cts.inputs: FORCE $(BUILD)/$(1)/resize.done
-	$$(call record_inputs,$(BUILD)/$(1)/resize.done flow/common/sram_clock.tcl flow/$(1)/clock.tcl,)
+	$$(call record_inputs,$(BUILD)/$(1)/resize.done flow/common/sram_clock.tcl $(wildcard flow/$(1)/clock*.tcl flow/$(1)/ctrl_clock.tcl),)
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.inputs
 	@echo "cts-$(1): started $$$$(date +%T)"
@@ -162,8 +165,25 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
 	cp $(call results,$(1))/5_route.odb $(BUILD)/$(1)/routed.odb
 	cp $$< $$@
 
-$(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/route.done
-	$$(call record_inputs,$(BUILD)/$(1)/route.done,)
+# ECO on the routed database
+# It starts from the routed copy each time and writes the stage's 5_route.odb, which the final
+# stage reads.
+.PHONY: eco-$(1)
+eco-$(1): $(BUILD)/$(1)/eco.done
+
+$(BUILD)/$(1)/eco.inputs: FORCE $(BUILD)/$(1)/route.done
+	$$(call record_inputs,$(BUILD)/$(1)/route.done flow/common/eco.tcl,)
+
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.inputs
+	@echo "eco-$(1): started $$$$(date +%T)"
+	cp $(BUILD)/$(1)/routed.odb $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	grep -q "^eco: after" $(call logs,$(1))/5_4_eco.log
+	cp $(call results,$(1))/5_route.odb $(BUILD)/$(1)/eco.odb
+	cp $$< $$@
+
+$(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/eco.done
+	$$(call record_inputs,$(BUILD)/$(1)/eco.done,)
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.inputs
 	@echo "final-$(1): started $$$$(date +%T)"
@@ -292,22 +312,58 @@ test-four-state:
 	fi
 
 # Scan shift through every chain
-.PHONY: scan-shift test-scan-shift
-scan-shift: $(BUILD)/dslash_rhs/place.done
-	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) bash tests/scan_shift/run.sh
+# The placed netlists of both levels by default, the final ones with scan-shift-final.
+.PHONY: scan-shift scan-shift-final test-scan-shift
+scan-shift: $(BUILD)/dslash_rhs/place.done $(BUILD)/dslash_tile/place.done
+	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) THREADS=$(THREADS) bash tests/scan_shift/run.sh
 
-test-scan-shift: $(BUILD)/dslash_rhs/place.done
+scan-shift-final: $(BUILD)/dslash_rhs/final.done $(BUILD)/dslash_tile/final.done
+	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) THREADS=$(THREADS) bash tests/scan_shift/run.sh --final
+
+test-scan-shift: $(BUILD)/dslash_rhs/place.done $(BUILD)/dslash_tile/place.done
 	@mkdir -p $(BUILD)/scan_shift
-	@if FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) bash tests/scan_shift/run.sh --bad > $(BUILD)/scan_shift/bad.log 2>&1; then \
+	@if FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) THREADS=$(THREADS) bash tests/scan_shift/run.sh --bad > $(BUILD)/scan_shift/bad.log 2>&1; then \
 	  cat $(BUILD)/scan_shift/bad.log; echo "test-scan-shift: the bad case passed"; exit 1; \
-	elif grep -q "^scan-shift: bad case, SI of" $(BUILD)/scan_shift/bad.log \
-	    && grep -q "^scan-shift: FAIL chain 0," $(BUILD)/scan_shift/bad.log \
-	    && ! grep -q "^scan-shift: FAIL chain 1," $(BUILD)/scan_shift/bad.log; then \
-	  grep -E "^scan-shift: (bad case|FAIL|chain [0-9]+ (returned|output))" $(BUILD)/scan_shift/bad.log; \
-	  echo "test-scan-shift: the bad case failed in chain 0 alone, as it must"; \
+	elif grep -qx "scan-shift: dslash_rhs FAIL in chains 0" $(BUILD)/scan_shift/bad.log \
+	    && grep -qx "scan-shift: dslash_tile FAIL in chains 8" $(BUILD)/scan_shift/bad.log; then \
+	  grep -E "^scan-shift: (bad case|dslash_(rhs|tile) FAIL)" $(BUILD)/scan_shift/bad.log; \
+	  echo "test-scan-shift: each level failed in its broken chain alone, as it must"; \
 	else \
 	  tail -n 20 $(BUILD)/scan_shift/bad.log; echo "test-scan-shift: the bad case failed for another reason"; exit 1; \
 	fi
 
 # Reports on routed databases
 include scripts/report/reports.mk
+
+# Hand-off views
+# The partition's GDS, abstract, Liberty per corner, netlist, parasitics and constraints, and the
+# top's GDS, netlist, parasitics and constraints.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(BUILD)/dslash_rhs/abstract.done $(BUILD)/dslash_tile/final.done
+	mkdir -p $(HANDOFF)/dslash_rhs $(HANDOFF)/dslash_tile
+	cp $(PARTITION_ABSTRACT)/dslash_rhs.lef $(PARTITION_ABSTRACT)/dslash_rhs_*.lib $(HANDOFF)/dslash_rhs/
+	for level in dslash_rhs dslash_tile; do \
+	  for suffix in gds v sdc; do cp $(BUILD)/$$level/final.$$suffix $(HANDOFF)/$$level/$$level.$$suffix; done; \
+	  cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	done
+	@ls -l $(HANDOFF)/*
+
+# Full sign-off
+# Rebuilds both levels to GDS, then runs the sign-off command at each level and the project's own
+# scripts. It takes hours and runs outside CI. Every step runs, and the target fails at the end if
+# any of them failed.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for step in final-dslash_rhs abstract-dslash_rhs final-dslash_tile handoff; do \
+	  echo "signoff: make $$step"; $(MAKE) --no-print-directory $$step || exit 1; \
+	done; \
+	for level in dslash_rhs dslash_tile; do \
+	  echo "signoff: signoff run signoff/$$level.toml"; signoff run signoff/$$level.toml || status=1; \
+	done; \
+	for step in four-state scan-shift-final clock-layers vt-share flat-timing; do \
+	  echo "signoff: make $$step"; $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	echo "signoff: $$([ $$status = 0 ] && echo 'every step passed' || echo 'some steps failed, see above')"; \
+	exit $$status

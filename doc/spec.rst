@@ -156,6 +156,17 @@ Both reset synchronizers are two flip-flops on ``core_clk``, behind the wrapper 
 
 The control reset is held for two control edges by a small counter on ``core_clk`` that counts control edges in reset, so that the control registers see their reset even when a core reset has stopped ``ctrl_clk``. All registers other than the synchronizers reset synchronously, because ASAP7 scan flip-flops have no asynchronous reset.
 
+Clock trees
+~~~~~~~~~~~
+
+Synthesis gates the clock of every group of eight or more registers that share an enable and have no synchronous reset over it, with an ``ICGx1_ASAP7_75t_L`` whose test enable is ``scan_en``. Registers whose reset overrides the enable keep a free clock, because their reset needs every edge.
+
+The tree of each level is built from its ``core_clk`` pin with LVT buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``), and the wire from the pin to the root buffer is repeated every 60 um. The nets above the leaf level are routed on M5 and M6 in the partition and on M6 and M7 at the top.
+
+The SRAM clock pins stand at the far end of the bank row, 90 um and more from any register, and the tree builder would put them on a tree of their own, clocked well ahead of the registers. They are taken off the clock net before the tree is built. Each SRAM then gets a chain of ``BUFx6f`` buffers, at most 45 um apart, fed from the net of the register tree that is as many levels above the leaf buffers as the chain is long, so that the SRAM is clocked at the registers' depth. The top's link SRAMs are clocked the same way.
+
+At the top, each partition's ``core_clk`` pin is a sink of the top's tree, with the insertion delay of the partition's timing view (165 to 243 ps at ``SS_EOL``), and gets a ``BUFx12f`` buffer at the pin once the tree is built. The tree builder balanced the control clock divider as if it were a register and then built the control tree behind it, which clocked the control registers 600 ps after the core registers. The divider is therefore taken off the clock net before the tree is built and fed afterwards from the net of the core tree that brings the control registers level with the core registers, measured at ``SS_EOL``. The divider's gate is an ``ICGx4_ASAP7_75t_L`` in the layout, the same function as the wrapper's ``ICGx1``, because the smaller gate gave the control tree's root a 147 ps edge.
+
 Modes
 ~~~~~
 
@@ -172,7 +183,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition's size follows from its area. The plan counted about 24,000 standard cells of about 0.12 um2 (2,900 um2) and eight banks of 11,236 um2 (16.72 x 84 um each), 14,100 um2 in all, which at a starting utilization of 54% needs a core of about 162 um square. The first synthesis gave 30,063 cells of about 3,700 um2 (run rhs-place-1), so the floorplan keeps the width that the bank row sets and grows the height: the die is 166.08 x 177.12 um, at 54.25% starting utilization.
+The partition's size follows from its area. The plan counted about 24,000 standard cells of about 0.12 um2 (2,900 um2) and eight banks of 11,236 um2 (16.72 x 84 um each), 14,100 um2 in all, which at a starting utilization of 54% needs a core of about 162 um square. The first synthesis gave 30,063 cells of about 3,700 um2 (run rhs-place-1), so the floorplan keeps the width that the bank row sets and grows the height. With the clock gates that synthesis now infers, the partition is 27,733 cells at synthesis, and the die is 166.08 x 174.96 um at 54% starting utilization (run rhs-route-1).
 
 The eight banks stand in one row along the top edge, away from the pin corner, as four back-to-back pairs. Each SRAM has its pins on one side edge, so a pair's pin edges face outward, into pin channels. The row is 133.8 um of SRAM. With three inner channels of 7 um between pairs (two pin edges each) and two end channels of 3.5 um (one pin edge each), it fills 161.8 um, the width of the core. M5 and M6 over the banks are kept for pin escape and the 1,024-bit read bus.
 
@@ -181,9 +192,9 @@ The read mux and the lanes are placed below the middle of the row, where the rea
 Tile
 ~~~~
 
-The tile is an L in a box of about 3:2, cut as a grid of three columns and two rows of slots of one partition size each, with channels of at most 12 um between them. With the plan's 166 um partitions the box was 518 x 342 um. With the partition at 166.08 x 177.12 um the box is 522.72 x 369.36 um, on the 2.16 um grid that the top's core margin needs (run tile-place-1). The router's notch takes the upper right slot down to two fifths of the height (172.8 x 146.88 um). The four partitions take the lower three slots and the upper left slot. The hub, which is all of the top's own logic and its four SRAMs, takes the upper middle slot and the strip between the lower right partition and the notch.
+The tile is an L in a box of about 3:2, cut as a grid of three columns and two rows of slots of one partition size each, with channels of at most 12 um between them. With the plan's 166 um partitions the box was 518 x 342 um. With the partition at 166.08 x 174.96 um the box is 522.72 x 365.04 um, on the 2.16 um grid that the top's core margin needs (run tile-route-1). The router's notch takes the upper right slot down to two fifths of the height (172.8 x 144.72 um). The four partitions take the lower three slots and the upper left slot. The hub, which is all of the top's own logic and its four SRAMs, takes the upper middle slot and the strip between the lower right partition and the notch.
 
-The link and vector inputs enter on the notch's vertical edge and land on the hub. The strip carries the results and credits to the notch's horizontal edge. The AXI4-Lite port, the clock, the resets, the scan signals and ``ctrl_phase`` enter at the mouths of the two vertical channels on the south edge and run up to the hub.
+The link and vector inputs enter on the notch's vertical edge and land on the hub. The strip carries the results and credits to the notch's horizontal edge. The AXI4-Lite port, the clock, the resets, the scan signals and ``ctrl_phase`` enter at the mouths of the two vertical channels on the south edge and run up to the hub. Soft placement blockages cover the two vertical channels and the channel between the left partitions, so that the hub's logic stays in the hub (the first top placement put the AXI logic in the left channel and overflowed M2 and M3 there). The buffers of these ports stand at their pins once the clock tree is built, so that the long wires up the channels are inner nets that the slew repair can repeat.
 
 The partitions are mirrored so that their pin corners meet at two junctions on the hub's lower edge: the upper left (``u_rhs3``) and lower left (``u_rhs0``) partitions at the left junction, the lower middle (``u_rhs1``) and lower right (``u_rhs2``) partitions at the right one. The broadcast and ``site_go`` are registered once in the middle of the hub and again near each junction. Channels between partitions are at most 12 um wide.
 
@@ -234,4 +245,4 @@ partition starting utilization             54%
 Scan
 ~~~~
 
-Every flip-flop is a scan flip-flop, and ``scan_en`` selects the shift path. Each partition has two chains, stitched by placement location from ``scan_in[k]`` to ``scan_out[k]``, 1,360 flip-flops each at ``LANES`` = 2 (run rhs-scan-1). The ASAP7 scan flip-flop has only an inverted output, so every stage inverts. At the top, ``scan_in[2r+1:2r]`` and ``scan_out[2r+1:2r]`` serve ``u_rhs<r>``, and ``scan_in[9:8]`` and ``scan_out[9:8]`` are for the top's own chains, which are not stitched yet.
+Every flip-flop is a scan flip-flop, and ``scan_en`` selects the shift path. Each partition has two chains, stitched by placement location from ``scan_in[k]`` to ``scan_out[k]``, 1,360 flip-flops each at ``LANES`` = 2 (run rhs-scan-1). The ASAP7 scan flip-flop has only an inverted output, so every stage inverts. At the top, ``scan_in[2r+1:2r]`` and ``scan_out[2r+1:2r]`` serve ``u_rhs<r>``, and ``scan_in[9:8]`` and ``scan_out[9:8]`` carry the top's own two chains of 1,714 flip-flops each. The stitching orders the flip-flops by location within each clock domain, the larger domain first, so chain 8 is all ``core_clk`` and chain 9 passes from ``core_clk`` to the 75 ``ctrl_clk`` flip-flops through one lockup latch (``DLLx1``, clocked by the clock of the flip-flop before it). No chain ends on a flip-flop that takes its D from an input port, such as a reset synchronizer's first stage. Clock gates that synthesis infers take ``scan_en`` on their test enable, so every gated flip-flop shifts.

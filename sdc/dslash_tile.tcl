@@ -31,6 +31,14 @@ if {$sdc_mode eq "func"} {
 } elseif {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_mode]
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    # Keep the flow off the scan controls' own paths
+    # scan_mode only selects the reset bypasses and opens the control clock gate, and scan_en fans
+    # out to every flop of both levels. Both are held at 0 in func and timed at 10 ns in shift, so a
+    # setup requirement at 909 ps from them belongs to no sign-off mode. The shift paths between
+    # flops stay timed, so that they get hold repair.
+    set_case_analysis 0 [get_ports scan_mode]
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Transition limits
@@ -83,9 +91,27 @@ set_output_delay {*}$core_outside -max 360 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # Resets
+# Outside shift mode the reset pins count from the clock edge at the pin, not from the registers' mean
+# arrival, because the bound below ignores clock latency and would otherwise count the tree twice.
 set reset_inputs [get_ports {core_rst_n ctrl_rst_n}]
-set_input_delay {*}$core_outside -max 360 $reset_inputs
-set_input_delay {*}$core_outside -min 0 $reset_inputs
+if {$sdc_mode eq "shift"} {
+    set reset_outside $core_outside
+} else {
+    set reset_outside [list -clock core_clk]
+}
+set_input_delay {*}$reset_outside -max 360 $reset_inputs
+set_input_delay {*}$reset_outside -min 0 $reset_inputs
+
+# Scan data ports
+# In func mode scan_en is held at 0, so every scan flip-flop takes D and ignores SI, and scan_out
+# carries nothing that is sampled. The chains are timed in shift mode. The flow keeps their hold.
+if {$sdc_mode eq "func"} {
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -to [get_ports scan_out*]
+} elseif {$sdc_mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
+}
 
 # Reset synchronizers
 # The reset pins are asynchronous and enter two-stage synchronizers, so the path from the pin has no hold
@@ -95,6 +121,16 @@ set_input_delay {*}$core_outside -min 0 $reset_inputs
 if {$sdc_mode ne "shift"} {
     set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
     set_false_path -hold -from $reset_inputs
+}
+
+# Hold between the core and control clocks in the flow
+# With both corners in one session, OpenSTA gives ctrl_clk the slow corner's latency up to its divider
+# at the fast corner as well, so the flow would see hold misses of about 300 ps between the clocks that
+# no corner has, and spend thousands of buffers on them. Sign-off times one corner at a time and judges
+# this hold without the exception.
+if {$sdc_mode eq "flow"} {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ctrl_clk]
+    set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks core_clk]
 }
 
 # Stopped control clock

@@ -50,3 +50,8 @@ name = "dslash_rhs"
 lef = "build/dslash_rhs/abstract/dslash_rhs.lef"
 gds = "build/dslash_rhs/final.gds"
 lib = { SS_EOL = "build/dslash_rhs/abstract/dslash_rhs_slow.lib", typical = "build/dslash_rhs/abstract/dslash_rhs_typ.lib", fast = "build/dslash_rhs/abstract/dslash_rhs_fast.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that scan stitching adds where a top chain passes from core_clk to ctrl_clk; they drive scan inputs only"

@@ -28,31 +28,18 @@ foreach net [$block getNets] {
     dict set signatures [$net getName] [net_signature $net]
 }
 
-# Keep the placed cells where they are
-# Only new and resized cells move in legalization, so the routing of the rest survives.
-set fixed {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend fixed $inst
-    }
-}
-
 # Repair slews
 # Sign-off's extraction read the scan enable's slews up to 4% above the flow's, so the repair keeps
-# a 10% margin. Hold is left to the routed design's own repair, because sign-off met it and hold
-# buffers added here could not be legalized between the locked cells.
+# a 10% margin. Hold is left to the routed design's own repair, because sign-off met it.
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Legalize the new cells
+# Locking every placed cell left no room for the new buffers, so neighbours may move. Their nets
+# are rerouted below like the repaired ones.
 detailed_placement
-foreach inst $fixed {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
 
 # Reroute the changed nets
 # A net whose pins changed or moved loses its old wires, so that the router builds it afresh.

@@ -53,6 +53,10 @@ export MIN_CLK_ROUTING_LAYER = $(word 1,$($(DESIGN_NAME)_CLOCK_LAYERS))
 export MAX_CLK_ROUTING_LAYER = $(word 2,$($(DESIGN_NAME)_CLOCK_LAYERS))
 
 # Placement
+# Sign-off's extraction read the scan enable's slews up to 4% above the flow's estimate, so every
+# slew repair keeps a 10% margin.
+export SLEW_MARGIN = 10
+
 # The global placement stage fails on a constraint that matches nothing, an unconstrained endpoint,
 # an illegal macro or an unconnected supply.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/place_checks.tcl

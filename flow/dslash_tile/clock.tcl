@@ -16,7 +16,30 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Feed the control clock divider
+source $::env(BLOCK_FLOW)/ctrl_clock.tcl
+estimate_parasitics -placement
+
+# Buffer each partition's clock pin
+# The tree reaches the partitions over long macro-tree wires, with edges of up to 174 ps at their
+# clock pins. A buffer at each pin restores the edge for the partition's own tree.
+foreach partition [get_cells u_rhs*] {
+    set name [get_full_name $partition]
+    set pin [[ord::get_db_block] findInst $name]
+    lassign [[$pin findITerm core_clk] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name/core_clk] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+}
+
+# Move the port buffers beside their ports
+source $::env(BLOCK_FLOW)/port_buffers.tcl
+estimate_parasitics -placement
+repair_design_helper
+
 # Repair setup and hold against the tree
-repair_timing_helper
+# The 256 link inputs and the scan paths need about 4,500 hold buffers, more than the default cap of a
+# fifth of the design's cells.
+repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose

@@ -21,6 +21,8 @@ export ADDITIONAL_LEFS += $(PARTITION_ABSTRACT)/dslash_rhs.lef
 export ADDITIONAL_LIBS += $(PARTITION_ABSTRACT)/dslash_rhs_slow.lib
 export SLOW_LIB_FILES += $(PARTITION_ABSTRACT)/dslash_rhs_slow.lib
 export FAST_LIB_FILES += $(PARTITION_ABSTRACT)/dslash_rhs_fast.lib
+# The top's GDS takes in the partition's own layout.
+export ADDITIONAL_GDS = $(abspath $(WORK_HOME)/../dslash_rhs/final.gds)
 
 export SDC_FILE = $(PROJECT_ROOT)/sdc/dslash_tile_flow.sdc
 export LAYER_PARASITICS_FILE = $(BLOCK_FLOW)/setup.tcl
@@ -40,5 +42,6 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_FLOW)/clock_before.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
 export FLOW_SDC = $(SDC_FILE)

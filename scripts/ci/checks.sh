@@ -56,19 +56,22 @@ check kit make kit THREADS="$threads"
 
 # Function at both levels
 check signoff_function_dslash_rhs signoff_run "PARTIAL OPEN" signoff/dslash_rhs.toml \
-  --only lock,design,bench,mutants --out "$out/signoff_rhs"
+  --only lock,design,bench,mutants,coverage --out "$out/signoff_rhs"
 check signoff_function_dslash_tile signoff_run "PARTIAL OPEN" signoff/dslash_tile.toml \
-  --only lock,design,bench,mutants --out "$out/signoff_tile"
+  --only lock,design,bench,mutants,coverage --out "$out/signoff_tile"
 
 # Partition through global placement
 check place_dslash_rhs make place-dslash_rhs THREADS="$threads"
 check floorplan_check make check-floorplan THREADS="$threads"
 check floorplan_check_bad_case make test-floorplan-check THREADS="$threads"
+check bump_sources_bad_case make test-bump-sources THREADS="$threads"
 
 # Constraints of every level
 check early_dslash_rhs signoff_run "PARTIAL" signoff/dslash_rhs.toml \
   --early build/dslash_rhs/placed.odb --out "$out/early_rhs"
-check synth_dslash_tile make synth-dslash_tile THREADS="$threads"
+# The top is synthesized against the partition's views from its placed database, so that CI does
+# not route the partition.
+check synth_dslash_tile make synth-dslash_tile PARTITION_VIEWS_FROM=place THREADS="$threads"
 check early_dslash_tile signoff_run "PARTIAL" signoff/dslash_tile.toml \
   --early build/dslash_tile/synth.v --out "$out/early_tile"
 

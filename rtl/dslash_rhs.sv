@@ -129,6 +129,14 @@ module dslash_rhs
   assign exponent_gap = reference_exponent - mux_data[103:96];
   assign gap_shift = (exponent_gap > 8'd39) ? 6'd39 : exponent_gap[5:0];
 
+  // Hold the checks until a reset has been seen
+  // The checks read registers that start at random in a gate-level run, before reset has acted. The
+  // flag has an initial value for simulation, and synthesis drops it with the checks.
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk)
+    reset_seen <= reset_seen || !core_rst_n;
+
   // Operand registers
   for (genvar index = 0; index < OPERANDS; index++) begin : g_operand
     always_ff @(posedge core_clk) begin
@@ -141,7 +149,7 @@ module dslash_rhs
     // The read made at site_go must reach the operand register as its lane starts, four register
     // stages after the address.
     always @(posedge core_clk) begin
-      if (core_rst_n && lane_start[index]) begin
+      if (reset_seen && core_rst_n && lane_start[index]) begin
         assert (mux_lane[index]);
       end
     end

@@ -29,11 +29,17 @@ module window_bank
 
   assign read_data = macro_read[VECTOR_WIDTH-1:0];
 
+  // Hold the checks until a reset has been seen
+  // The checks read registers that start at random in a gate-level run, before reset has acted. The
+  // flag has an initial value for simulation, and synthesis drops it with the checks.
+  logic reset_seen = 1'b0;
+
   // Check port use
   always @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (reset_seen && core_rst_n) begin
       assert (!(read_enable && write_enable));
     end
+    reset_seen <= reset_seen || !core_rst_n;
   end
 
 endmodule

@@ -190,11 +190,17 @@ module window_sequencer
 
   assign lookahead_done = (lookahead_received == 5'd16) || ((lookahead_received == 5'd15) && lookahead_valid);
 
+  // Hold the checks until a reset has been seen
+  // The checks read registers that start at random in a gate-level run, before reset has acted. The
+  // flag has an initial value for simulation, and synthesis drops it with the checks.
+  logic reset_seen = 1'b0;
+
   // Check that a site starts only with its reference known
   always @(posedge core_clk) begin
-    if (core_rst_n && site_go) begin
+    if (reset_seen && core_rst_n && site_go) begin
       assert (lookahead_received == 5'd16);
     end
+    reset_seen <= reset_seen || !core_rst_n;
   end
 
   // Registered handshakes

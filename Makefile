@@ -182,11 +182,14 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.inputs
 	cp $(call results,$(1))/5_route.odb $(BUILD)/$(1)/eco.odb
 	cp $$< $$@
 
-$(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/eco.done
-	$$(call record_inputs,$(BUILD)/$(1)/eco.done,)
+# The final stage takes the ECO's database with ECO=1, else the routed one.
+final_source = $(if $(filter 1,$(ECO)),eco,route)
+$(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/$$(final_source).done
+	$$(call record_inputs,$(BUILD)/$(1)/$$(final_source).done,)
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.inputs
 	@echo "final-$(1): started $$$$(date +%T)"
+	cp $(BUILD)/$(1)/$$(if $$(filter 1,$$(ECO)),eco,routed).odb $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	for suffix in odb gds v sdc def; do cp $(call results,$(1))/6_final.$$$$suffix $(BUILD)/$(1)/final.$$$$suffix; done
 	cp $$< $$@

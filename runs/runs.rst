@@ -66,3 +66,33 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - ``-``
      - 123,080 with partitions, 65%
      - :doc:`tile-place-1`
+   * - rhs-route-1
+     - dslash_rhs
+     - GDS and full ``signoff run`` (propagated clocks, extracted parasitics)
+     - +22.1 (func, SS_EOL)
+     - 0
+     - +9.3 (func, FF)
+     - 0
+     - 0
+     - 4,348 cells and 11,236 SRAM, 57%
+     - :doc:`rhs-route-1`
+   * - rhs-route-2
+     - dslash_rhs
+     - GDS and full ``signoff run`` (not handed off)
+     - pass (every corner)
+     - 0
+     - pass (every corner)
+     - 0
+     - 0
+     - 54% at the floorplan
+     - :doc:`rhs-route-2`
+   * - tile-route-1
+     - dslash_tile
+     - GDS and full ``signoff run``
+     - +8.3 (flat, SS_EOL)
+     - 0
+     - -0.1 (flat, FF)
+     - 0
+     - 0 (router)
+     - 22,889 cells of the top
+     - :doc:`tile-route-1`

@@ -1,10 +1,14 @@
 include = "signoff/dslash_rhs.limits.toml"
 design = "designs/dslash_rhs.json"
 
+# A trial build elsewhere is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/dslash_rhs/synth.v"
-odb = "build/dslash_rhs/final.odb"
-gds = "build/dslash_rhs/final.gds"
+synth = "$build/dslash_rhs/synth.v"
+odb = "$build/dslash_rhs/final.odb"
+gds = "$build/dslash_rhs/final.gds"
 
 # Aged slow view, written by scripts/kit/setup.tcl
 [[corner]]

@@ -55,3 +55,43 @@ lib = { SS_EOL = "build/dslash_rhs/abstract/dslash_rhs_slow.lib", typical = "bui
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that scan stitching adds where a top chain passes from core_clk to ctrl_clk; they drive scan inputs only"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[106]", "res_data[107]", "res_data[108]", "res_data[109]", "res_data[110]", "res_data[111]", "res_data[112]", "res_data[113]", "res_data[114]", "res_data[115]", "res_data[116]", "res_data[117]", "res_data[118]", "res_data[119]", "res_data[120]", "res_data[121]", "res_data[122]", "res_data[123]", "res_data[124]", "res_data[125]", "res_data[126]", "res_data[127]"]
+reason = "bits 127:106 of a result word are reserved and 0 on output (interface, word format)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the port answers only OKAY and SLVERR, whose low response bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["vec_data[106]", "vec_data[107]", "vec_data[108]", "vec_data[109]", "vec_data[110]", "vec_data[111]", "vec_data[112]", "vec_data[113]", "vec_data[114]", "vec_data[115]", "vec_data[116]", "vec_data[117]", "vec_data[118]", "vec_data[119]", "vec_data[120]", "vec_data[121]", "vec_data[122]", "vec_data[123]", "vec_data[124]", "vec_data[125]", "vec_data[126]", "vec_data[127]"]
+reason = "bits 127:106 of a vector word are reserved and ignored on input (interface, word format)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers sit at word addresses and every writable field lies in byte 0, so address bits 1:0, strobes 3:1 and data bits 31:8 have no effect (interface, registers)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_sync.stage1_n"]
+modes = ["func"]
+reason = "the core reset pin enters a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctrl_rst_n"]
+to = ["u_clock_reset.u_ctrl_sync.stage1_n"]
+modes = ["func"]
+reason = "the control reset pin enters a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "a test input: in func mode scan_en is 0, so no flop takes it, and the constraints leave it untimed there; shift mode times it against core_clk"

@@ -44,4 +44,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_FLOW)/clock_before.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(BLOCK_FLOW)/final_before.tcl
 export FLOW_SDC = $(SDC_FILE)

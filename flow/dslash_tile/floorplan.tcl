@@ -114,5 +114,8 @@ set control_patterns {core_clk core_rst_n ctrl_rst_n ctrl_phase scan_en scan_mod
 set control_ports [ports_in_order $control_patterns]
 place_pin_run $block bottom M5 [expr {$right_mouth - [llength $control_ports] * $mouth_pitch / 2}] $mouth_pitch $control_patterns
 
+# Center the pins on their tracks
+source $::env(BLOCK_FLOW)/pin_tracks.tcl
+
 # Swap in the scan flip-flops
 source $::env(PROJECT_ROOT)/flow/common/scan.tcl

@@ -36,3 +36,34 @@ slew violations (estimate)                  53              11
 =========================================== =============== ===============
 
 Global route: no overflow, setup +21.6 ps and hold +40.1 ps on the placement estimate, 22,889 cells, 1.8% SLVT.
+
+Routing and sign-off
+--------------------
+
+The first detailed route stopped after its first pass with 323 of the link and vector pins on the notch's vertical edge unconnected::
+
+    Error: vec_data[33] 1 pin not visited #guides = 25
+    [ERROR DRT-0206] checkConnectivity error.
+
+``place_pin`` had left every pin 4 nm off its M4 or M5 track (DRT-0422 for 643 pins). The guides reached the pins, so the pins were moved onto their tracks on the global-route database (``flow/dslash_tile/pin_tracks.tcl``, now part of the floorplan), and the second detailed route ended with no marker after 22 minutes. The final report then stopped on deleting the outline's own notch obstruction (ODB-1111), which the final-report hook now passes over.
+
+``signoff run signoff/dslash_tile.toml`` on this database, with the partition views of rhs-route-1:
+
+=========================================== ===============================================
+Check                                       Result
+=========================================== ===============================================
+slack, every corner and mode                pass (36 of 36), timed by the partition views
+clocks, crossings, constrained, sdc         pass
+gatesim                                     0 of 24 until the partition's assertions waited for a reset, then 24 of 24
+structure                                   pass once the reserved word bits and unused AXI bits were listed
+routing, lvs, grid, equiv, power            pass
+electrical                                  43 pins over 110 ps at SS_EOL, worst 252 ps
+ir                                          19.5% VSS and 6.7% VDD with one feed point a bump; 6.2% and 6.3% with five along each pad's strap
+macros                                      the LEF that the top was built with differs from the final one in its implant obstructions
+drc                                         pass (393 of 1,961 windows, 18 rules that stock blocks also break not judged)
+levels                                      open, because the partition's own run is open
+=========================================== ===============================================
+
+The project's scripts on the routed databases: clock length above the leaf level 90.30% on M6 and M7 (``make clock-layers-dslash_tile``, which also measures 839 ps between the earliest and latest core-clock sink, because the partitions' clock pins are sinks that the tree reaches early by design), SLVT 1.83%, flat setup +8.3 ps at SS_EOL and flat hold -0.1 ps at FF (``make flat-timing``), and all twelve scan chains shift on the final netlists of both levels (``make scan-shift-final``).
+
+.. image:: ../doc/pictures/dslash_tile_routed.png

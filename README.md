@@ -2,7 +2,7 @@
 
 Mataram-DSLASH is a streaming HISQ staggered Dirac operator tile for a lattice QCD accelerator, in ASAP7 at 1.1 GHz for a seven-year continuous-load grade. It applies the operator to four right-hand sides at once: odd-site color vectors come in on a 128-bit valid/ready stream, fat and long links on a 256-bit credit link, and even-site results leave on a 128-bit stream, one result per right-hand side every 72 cycles. The design has two levels: the partition `dslash_rhs` (eight 256x128 window banks, two multiply-accumulate lanes), hardened once and placed four times, and the top `dslash_tile` (a 256-flit link buffer in four 256x64 SRAMs, vector distribution, result collection, the sweep sequencer and an AXI4-Lite register file).
 
-The design is **not signed off**. Both levels have reached GDS and a full `signoff run` (runs rhs-route-1 and tile-route-1). Timing is met at every corner and in both modes at both levels, and the misses left are listed in `signoff/pending`: static IR drop at both levels, data slews at both levels, and the top's use of a partition abstract written before the partition's final database.
+The design is **not signed off**. Both levels have reached GDS and a full `signoff run` (runs rhs-route-1 and tile-route-1): `dslash_rhs` ends SIGNOFF OPEN with 25 checks passed, and `dslash_tile` passes 25 checks and fails macros, ir and electrical, which stand in `signoff/pending`. Timing is met at every corner and in both modes at both levels, and the misses left are listed in `signoff/pending`: static IR drop at both levels, data slews at both levels, and the top's use of a partition abstract written before the partition's final database.
 
 ![dslash_tile after routing (run tile-route-1): the four partitions in their slots, the hub in the upper middle slot with the link SRAMs along its top edge, and the router's notch at the upper right](doc/pictures/dslash_tile_routed.png)
 
@@ -28,7 +28,7 @@ Each figure names the run that made it. Sign-off figures are from `signoff run` 
 | Partition die | about 166 um square | 166.08 x 174.96 um | rhs-route-1 |
 | Top's own cells | about 13,000 | 14,410 after placement, 22,889 routed (7,107 of them hold buffers) | tile-route-1 |
 | Top outline | L of about 3:2, notch a third by two fifths | 522.72 x 365.04 um, notch 172.8 x 144.72 um | tile-route-1 |
-| DRC, LVS, routing | no marker | partition: none; top: see tile-route-1 | signoff |
+| DRC, LVS, routing | no marker beyond a stock block's | none at either level (the deck ran on 62 of 306 windows of the partition and 393 of 1,961 of the top) | rhs-route-1, tile-route-1, signoff |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | Mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | `signoff --only mutants` |
 | Coverage, all runs | 90% of lines and branches | partition 100% and 100%; top 100% and 314 of 315 | `signoff --only coverage` |

@@ -150,7 +150,7 @@ $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.inputs
 	cp $$< $$@
 
 $(BUILD)/$(1)/grt.inputs: FORCE $(BUILD)/$(1)/cts.done
-	$$(call record_inputs,$(BUILD)/$(1)/cts.done flow/common/fastroute.tcl $(wildcard flow/$(1)/grt.tcl),)
+	$$(call record_inputs,$(BUILD)/$(1)/cts.done flow/common/fastroute.tcl $(wildcard flow/$(1)/grt.tcl flow/$(1)/grt_after.tcl),)
 
 $(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/grt.inputs
 	@echo "grt-$(1): started $$$$(date +%T)"

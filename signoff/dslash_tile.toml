@@ -2,10 +2,15 @@ include = ["signoff/dslash_tile.limits.toml", "signoff/dslash_tile_bumps.toml"]
 design = "design.json"
 patience = 3
 
+# A trial build elsewhere is judged with -D build=FOLDER. The partition's own run is read from
+# FOLDER/signoff/dslash_rhs.
+[vars]
+build = "build"
+
 [files]
-synth = "build/dslash_tile/synth.v"
-odb = "build/dslash_tile/final.odb"
-gds = "build/dslash_tile/final.gds"
+synth = "$build/dslash_tile/synth.v"
+odb = "$build/dslash_tile/final.odb"
+gds = "$build/dslash_tile/final.gds"
 
 # Aged slow view, written by scripts/kit/setup.tcl
 [[corner]]
@@ -47,9 +52,10 @@ reason = "scan chains are stitched by the flow after global placement; the RTL d
 # The partition, hardened once and placed four times
 [[macro]]
 name = "dslash_rhs"
-lef = "build/dslash_rhs/abstract/dslash_rhs.lef"
-gds = "build/dslash_rhs/final.gds"
-lib = { SS_EOL = "build/dslash_rhs/abstract/dslash_rhs_slow.lib", typical = "build/dslash_rhs/abstract/dslash_rhs_typ.lib", fast = "build/dslash_rhs/abstract/dslash_rhs_fast.lib" }
+lef = "$build/dslash_rhs/abstract/dslash_rhs.lef"
+gds = "$build/dslash_rhs/final.gds"
+report = "$build/signoff/dslash_rhs/report.json"
+lib = { SS_EOL = "$build/dslash_rhs/abstract/dslash_rhs_slow.lib", typical = "$build/dslash_rhs/abstract/dslash_rhs_typ.lib", fast = "$build/dslash_rhs/abstract/dslash_rhs_fast.lib" }
 
 [[allow]]
 what = "latch"

@@ -45,6 +45,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_FLOW)/clock_before.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
 
+# Global routing
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/grt_after.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(BLOCK_FLOW)/final_before.tcl
 export FLOW_SDC = $(SDC_FILE)

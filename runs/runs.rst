@@ -136,3 +136,13 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router)
      - 23,153 cells of the top after global route
      - :doc:`tile-route-2`
+   * - tile-route-3
+     - dslash_tile
+     - GDS and full ``signoff run`` (electrical and levels open)
+     - +30.1 (SS_EOL); +3.9 flat
+     - 0
+     - +3.9 (FF); +3.9 flat
+     - 0
+     - 0 (router and deck)
+     - 3,041 of the top's 23,690 cells
+     - :doc:`tile-route-3`

@@ -13,17 +13,17 @@ dslash_rhs,synth_cells,27809
 dslash_rhs,timed_endpoints,12852
 dslash_rhs,wire_length_um,260075
 dslash_tile,bench_cycles_per_result,72.03
-dslash_tile,cell_area_um2,2949.24
+dslash_tile,cell_area_um2,3041.11
 dslash_tile,core_area_um2,186997
 dslash_tile,die_area_um2,190814
-dslash_tile,excepted_endpoints,38
-dslash_tile,exceptions,10
-dslash_tile,hold_slack_ns,0.008583
+dslash_tile,excepted_endpoints,39
+dslash_tile,exceptions,11
+dslash_tile,hold_slack_ns,0.003853
 dslash_tile,max_delays_ns,0.909
 dslash_tile,multicycles,3
 dslash_tile,period_ns,0.909
-dslash_tile,power_mw,246.315
-dslash_tile,setup_slack_ns,0.033613
-dslash_tile,synth_cells,15787
-dslash_tile,timed_endpoints,16142
-dslash_tile,wire_length_um,250208
+dslash_tile,power_mw,247.213
+dslash_tile,setup_slack_ns,0.030142
+dslash_tile,synth_cells,10336
+dslash_tile,timed_endpoints,16141
+dslash_tile,wire_length_um,264184

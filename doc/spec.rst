@@ -227,7 +227,7 @@ top          M7      0.544 um, pair every 2.7 um    joins the hub and the partit
 top          M8, M9  2.0 um, pair every 6.25 um     mesh under the bumps, one pair on each bump row and column
 ============ ======= ============================== ===========================================
 
-M7 is at most 0.544 um wide and M8 and M9 at most 2 um, and the three have about the same sheet resistance (0.4 ohm a square). The drop is therefore set by how much of each layer the straps cover. With each rail's bumps 50 um apart on the diagonal, an M8 and M9 mesh with a 1.6 um pair every 25 um gave about 6% of drop at the top (run tile-route-1), and the mesh above, which covers two thirds of both layers, gave 1.28% VDD and 1.35% VSS on the same placement together with the dense M5 to M7 straps (run tile-ir-grid). The hub's M5 and M6 pitch matters under the link SRAMs, which sit near the die's top edge, about 60 um from the nearest VSS bumps.
+M7 is at most 0.544 um wide and M8 and M9 at most 2 um, and the three have about the same sheet resistance (0.4 ohm a square). The drop is therefore set by how much of each layer the straps cover. With each rail's bumps 50 um apart on the diagonal, an M8 and M9 mesh with a 1.6 um pair every 25 um gave about 6% of drop at the top (run tile-route-1), and the mesh above, which covers two thirds of both layers, gave 1.28% VDD and 1.35% VSS on the same placement together with the dense M5 to M7 straps (run tile-ir-grid). Routed, with the partitions of rhs-route-4, it gave 1.27% VDD and 1.36% VSS against the 1.4% limit (run tile-route-3, sign-off). The hub's M5 and M6 pitch matters under the link SRAMs, which sit near the die's top edge, about 60 um from the nearest VSS bumps.
 
 The static IR-drop limit of 2% of the supply on each rail is shared between the levels: 0.6% in the partition and 1.4% at the top. The SRAM powers used in the analysis are estimates: 2.5 mW for each ``fakeram_256x128`` and 1.5 mW for each ``fakeram_256x64``. At the top, each partition is loaded with the power of its own workload run, SRAMs included.
 

@@ -49,7 +49,7 @@ Open, each with its figure in `signoff/pending`:
 
 RTL freeze is declared at commit d9b68a0, the last change to `rtl/`. It guards the partition's assertions until a reset has been seen, because a gate-level run starts its registers at random, and leaves the synthesized logic as it was at commit 48da82c. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
 
-Known weaknesses: ten mutants survive, each with a reason from the RTL that no test at the tile's ports can see it, not a proof. In the partition, lane 0's end-of-site flags (#13, #94, #98, #102, #104: lane 1 runs one cycle behind, and renorm reads the held row-0 register only when it still holds lane 0's value), bit 2 of the latched reference exponent (#27: it toggles only between loads, which renorm never samples) and the look-ahead `next_site` term (#93). At the top, the left `plane_read_done` bit (#3: the four partitions' pulses coincide), a stuck write enable of link SRAM 2 (#18: the extra write hits the row being read, which is refilled before it is read again), an accumulator write outside `term_valid` (#104: only in idle cycles, cleared by the next site's first term) and the look-ahead count's reset (#111: no look-ahead starts before `sweep_start`). The bench's release and restart checks pin hub latencies (20 and 121 cycles), which the interface page states under Run and throughput. The bench measures throughput from the first result word less `RESULT_LATENCY`, so the window is a few cycles short of the interface's definition (about 0.01 cycles a result). tile-route-3 was built by `make` on the partition of rhs-route-4; the top's `config.mk` gained its global-route hook while that run was in placement, before the stage that reads it, so the next `make` of the top starts again from synthesis. The top's flow mode repairs hold with margins that stand for the shift mode and for flat timing (AXI inputs -70 ps, stream inputs -35 ps, core to control 110 ps without clock latency); they are flow settings, not sign-off exceptions, and their reasons are in the constraints.
+Known weaknesses: ten mutants survive, each with a reason from the RTL that no test at the tile's ports can see it, not a proof. In the partition, lane 0's end-of-site flags (#13, #94, #98, #102, #104: lane 1 runs one cycle behind, and renorm reads the held row-0 register only when it still holds lane 0's value), bit 2 of the latched reference exponent (#27: it toggles only between loads, which renorm never samples) and the look-ahead `next_site` term (#93). At the top, the left `plane_read_done` bit (#3: the four partitions' pulses coincide), a stuck write enable of link SRAM 2 (#18: the extra write hits the row being read, which is refilled before it is read again), an accumulator write outside `term_valid` (#104: only in idle cycles, cleared by the next site's first term) and the look-ahead count's reset (#111: no look-ahead starts before `sweep_start`). The bench's release and restart checks pin hub latencies (20 and 121 cycles), which the interface page states under Run and throughput. The bench measures throughput from the first result word less `RESULT_LATENCY`, so the window is a few cycles short of the interface's definition (about 0.01 cycles a result). tile-route-3 was built by `make` on the partition of rhs-route-4; the top's `config.mk` gained its global-route hook while that run was in placement, before the stage that reads it, so the next `make` of the top starts again from synthesis. The top's flow mode repairs hold with margins that stand for the shift mode and for flat timing (AXI inputs -70 ps, stream inputs -35 ps, core to control 110 ps without clock latency); they are flow settings, not sign-off exceptions, and their reasons are in the constraints. They stand in for a tree that would bring the top's registers level with the partitions': in tile-route-2 the top's mean clock arrival was 31 to 45 ps after the partitions' registers, and the top's tree is not yet balanced to the partitions' measured latency. Flat setup and hold are both only 3.9 ps above zero.
 
 ## Using it
 

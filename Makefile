@@ -80,7 +80,7 @@ design_json = $(or $(DESIGN_JSON_$(1)),$(if $(filter dslash_rhs,$(1)),designs/ds
 rtl_files = $(addprefix ./,$(shell jq -r '.files[]' $(call design_json,$(1)) 2>/dev/null))
 flow_settings := flow/common/settings.mk
 flow_floorplan := flow/common/fastroute.tcl flow/common/procs.tcl flow/common/scan.tcl
-flow_place := flow/common/place_checks.tcl flow/common/scan.tcl
+flow_place = flow/common/place_checks.tcl flow/common/scan.tcl $(wildcard flow/$(1)/place_*.tcl)
 sdc_files = sdc/$(1).tcl sdc/$(1)_flow.sdc
 
 # Stage rules for one level
@@ -112,7 +112,7 @@ $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.inputs
 	cp $$< $$@
 
 $(BUILD)/$(1)/place.inputs: FORCE $(BUILD)/$(1)/floorplan.done
-	$$(call record_inputs,$(BUILD)/$(1)/floorplan.done $(flow_place),)
+	$$(call record_inputs,$(BUILD)/$(1)/floorplan.done $(call flow_place,$(1)),)
 
 $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.inputs
 	@echo "place-$(1): started $$$$(date +%T)"
@@ -150,7 +150,7 @@ $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.inputs
 	cp $$< $$@
 
 $(BUILD)/$(1)/grt.inputs: FORCE $(BUILD)/$(1)/cts.done
-	$$(call record_inputs,$(BUILD)/$(1)/cts.done flow/common/fastroute.tcl $(wildcard flow/$(1)/grt.tcl flow/$(1)/grt_after.tcl),)
+	$$(call record_inputs,$(BUILD)/$(1)/cts.done flow/common/fastroute.tcl flow/common/grt_slew.tcl $(wildcard flow/$(1)/grt.tcl),)
 
 $(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/grt.inputs
 	@echo "grt-$(1): started $$$$(date +%T)"

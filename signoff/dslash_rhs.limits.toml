@@ -48,3 +48,8 @@ macro_mw = { fakeram_256x128 = 2.5 }
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 166.08 x 174.96 um, 54% starting utilization of cells and banks
+[[goal]]
+figure = "die_area_um2"
+max = 29060

@@ -73,3 +73,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_result"
 max = 75.78
+
+# outline at RTL freeze: bounding box of the L around three by two partition slots of
+# 166.08 x 174.96 um with channels of at most 12 um, 527.04 x 367.2 um on the 2.16 um grid
+[[goal]]
+figure = "die_area_um2"
+max = 193530

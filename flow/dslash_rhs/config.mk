@@ -14,7 +14,7 @@ export SDC_FILE = $(PROJECT_ROOT)/sdc/dslash_rhs_flow.sdc
 export LAYER_PARASITICS_FILE = $(BLOCK_FLOW)/setup.tcl
 
 # Floorplan
-# The floorplan script sizes the core from the synthesized area before the rows are made.
+# The floorplan script holds the outline frozen at RTL freeze and checks that the netlist fits it.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/floorplan.tcl
@@ -28,11 +28,14 @@ export PLACE_DENSITY = 0.62
 # Sign-off read the fast corner's hold 9 ps below the flow's estimate (+5.8 ps against a margin of
 # 15 ps, run rhs-route-3), so the margin leaves about 10 ps at sign-off for the top's flat timing.
 export HOLD_SLACK_MARGIN = 20
-# The scan chains are stitched by location once the cells are placed, ahead of the stage checks.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan.tcl
+# The read word registers are fixed under the bank row for global placement. The scan chains are
+# stitched by location once the cells are placed, ahead of the stage checks.
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place_before.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place_after.tcl
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/grt_slew.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

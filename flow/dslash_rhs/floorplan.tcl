@@ -16,22 +16,33 @@ set bank_master [[lindex $banks 0] getMaster]
 set bank_width [$bank_master getWidth]
 set bank_height [$bank_master getHeight]
 
-# Size the core before the rows exist
-# ORFS sources this file before and after initialize_floorplan. The core is as wide as the bank row:
-# three inner channels face two pin edges each and two end channels one. Its height gives 54% of
-# cells and SRAMs over the core, rounded up to the 2.16 um grid of rows and M4 tracks.
+# Hold the frozen outline
+# ORFS sources this file before and after initialize_floorplan. The outline was fixed at RTL freeze
+# from the first synthesis: the core is as wide as the bank row, whose three inner channels face two
+# pin edges each and the two end channels one, and tall enough for 54% of cells and SRAMs. The run
+# stops when the netlist no longer fits that utilization, so that the outline never grows unseen.
+set die_width [um_to_dbu 166.08]
+set die_height [um_to_dbu 174.96]
 if {![llength [$block getRows]]} {
+    set width [expr {$die_width - 2 * $margin}]
+    set height [expr {$die_height - 2 * $margin}]
+    set bank_row [expr {8 * $bank_width + 3 * $inner_channel + 2 * $end_channel}]
+    if {$bank_row != $width} {
+        utl::error FLW 4 "floorplan: bank row of [um $bank_row] um against a core [um $width] um wide"
+    }
     set cell_area 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set width [expr {8 * $bank_width + 3 * $inner_channel + 2 * $end_channel}]
-    set grid [um_to_dbu 2.16]
-    set height [expr {int(ceil($cell_area / 0.54 / $width / $grid)) * $grid}]
+    set utilization [expr {100.0 * $cell_area / (double($width) * $height)}]
+    puts "floorplan: [format %.0f [expr {$cell_area / 1e6}]] um2 of cells and SRAMs,\
+        core [um $width] x [um $height] um, [format %.2f $utilization]% utilization"
+    if {$utilization > 54.0} {
+        utl::error FLW 5 "floorplan: the netlist fills [format %.2f $utilization]% of the frozen core, above 54%"
+    }
     set ::env(CORE_AREA) [list [um $margin] [um $margin] [um [expr {$margin + $width}]] [um [expr {$margin + $height}]]]
-    set ::env(DIE_AREA) [list 0 0 [um [expr {2 * $margin + $width}]] [um [expr {2 * $margin + $height}]]]
-    puts "floorplan: [format %.0f [expr {$cell_area / 1e6}]] um2 of cells and SRAMs, core [um $width] x [um $height] um"
+    set ::env(DIE_AREA) [list 0 0 [um $die_width] [um $die_height]]
     return
 }
 

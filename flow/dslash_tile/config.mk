@@ -46,7 +46,7 @@ export PRE_CTS_TCL = $(BLOCK_FLOW)/clock_before.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
 
 # Global routing
-export POST_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/grt_after.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/grt_slew.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(BLOCK_FLOW)/final_before.tcl

@@ -1,12 +1,13 @@
-# dslash_tile after global routing
+# Slew repair on the global routes
 
 # Repair slews again on the routed nets
 # The stock repair after global routing splits long nets, and the incremental route that follows
 # takes the new nets without a further check. In run tile-route-2 two such nets ran 171 um on M2
 # along the south edge under the partitions, where no layer above M6 crosses them horizontally,
 # and reached 284 and 270 ps at SS_EOL against 110 ps. 43 more pins ended up to 43 ps over with
-# the stock 10% margin. Two more rounds read the global routes of the new nets, with a 25% margin
-# for the rest of the gap to extraction.
+# the stock 10% margin, and the partition of run rhs-route-4 kept two read multiplexer pins at
+# 114 ps. Two more rounds read the global routes of the new nets, with a 25% margin for the rest of
+# the gap to extraction.
 for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -global_routing
     set before [sta::max_slew_violation_count]

@@ -32,6 +32,67 @@ foreach partition [get_cells u_rhs*] {
         -buffer_name ${name}_clock_buffer -net_name ${name}_clock
 }
 
+# Bring the partitions' registers level with the top's
+# The partition's Liberty view gives the insertion from its clock pin to its earliest and latest
+# sink (min and max clock_tree_path), and its registers are taken at the middle of the two. A
+# partition that is early gets delay buffers ahead of its pin buffer. Without them the partitions'
+# registers were 31 to 45 ps ahead of the top's (run tile-route-2), which the flow's hold margins on
+# the stream inputs stood in for.
+set partition_lib $::env(PARTITION_ABSTRACT)/dslash_rhs_slow.lib
+set handle [open $partition_lib]
+set text [read $handle]
+close $handle
+set insertion {}
+foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+        utl::error FLW 63 "clock: no ${kind}_clock_tree_path rise value in $partition_lib"
+    }
+    lappend insertion $value
+}
+set partition_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+puts [format "clock: partition insertion %.1f to %.1f ps, registers taken at %.1f ps" {*}$insertion $partition_insertion]
+
+proc top_register_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] full_name] ne "core_clk"} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / max(1, $count)}]
+}
+
+estimate_parasitics -placement
+foreach partition [get_cells u_rhs*] {
+    set name [get_full_name $partition]
+    set pin [get_pins $name/core_clk]
+    set pin_buffer [[[[[ord::get_db_block] findInst $name] findITerm core_clk] getNet] getFirstOutput] getInst]
+    set location [$pin_buffer getLocation]
+    set added 0
+    while {1} {
+        set top_mean [top_register_mean]
+        set partition_mean [expr {[get_property $pin arrival_max_rise] + $partition_insertion}]
+        set early [expr {$top_mean - $partition_mean}]
+        puts [format "clock: %s registers at %.1f ps, the top's at %.1f ps, %d delay buffers" \
+            $name $partition_mean $top_mean $added]
+        if {$early < 8.0 || $added >= 6} {
+            break
+        }
+        incr added
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [$pin_buffer getName]/A] \
+            -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+            -buffer_name ${name}_clock_delay_$added -net_name ${name}_clock_delay_$added
+        estimate_parasitics -placement
+    }
+}
+
 # Buffer the scan mode port
 # The placer's port buffering passes over inputs under case analysis, and the flow holds scan_mode at
 # 0, so the port drove the four partitions, the control clock gate and the reset bypasses on one

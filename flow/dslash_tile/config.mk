@@ -16,7 +16,7 @@ PARTITION_FILES = $(filter-out %_pkg.sv,$(shell jq -r '.files[]' $(PARTITION_JSO
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(PARTITION_FILES),$(shell jq -r '.files[]' $(DESIGN_JSON))))
 
 # Partition abstract
-PARTITION_ABSTRACT = $(abspath $(WORK_HOME)/../dslash_rhs/abstract)
+export PARTITION_ABSTRACT = $(abspath $(WORK_HOME)/../dslash_rhs/abstract)
 export ADDITIONAL_LEFS += $(PARTITION_ABSTRACT)/dslash_rhs.lef
 export ADDITIONAL_LIBS += $(PARTITION_ABSTRACT)/dslash_rhs_slow.lib
 export SLOW_LIB_FILES += $(PARTITION_ABSTRACT)/dslash_rhs_slow.lib
@@ -37,8 +37,9 @@ export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 15
-# The scan chains are stitched by location once the cells are placed, ahead of the stage checks.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan.tcl
+# Cells left on top of a partition are moved out of it, and the scan chains are stitched by location
+# once the cells are placed, ahead of the stage checks.
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place_after.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

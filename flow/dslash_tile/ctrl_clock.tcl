@@ -22,6 +22,30 @@ if {![info exists ::ctrl_divider_net]} {
     return
 }
 
+# Merge the tree builder's copies of the divider
+# The tree builder splits a clock's sinks into a macro tree and a register tree, and where the root
+# is a clock gate it can give one of them a copy of the gate. The copy takes the divider's open
+# clock pin, and its output would carry core_clk instead of the generated ctrl_clk, so its loads go
+# back to the divider's output and the copy is removed.
+set divider_output [[$divider findITerm GCLK] getNet]
+foreach copy [$block getInsts] {
+    if {![string match "clone_*u_ctrl_gate/u_icg" [$copy getName]]} {
+        continue
+    }
+    set copy_output [[$copy findITerm GCLK] getNet]
+    set loads [lmap iterm [$copy_output getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set iterm
+    }]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $divider_output
+    }
+    puts "ctrl clock: [llength $loads] loads of [$copy getName] moved to the divider's output"
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $copy_output
+}
+
 # Measure both trees
 # The control tree is measured from the divider's output, which has no source now, and the core
 # tree over its ungated registers.

@@ -73,7 +73,7 @@ estimate_parasitics -placement
 foreach partition [get_cells u_rhs*] {
     set name [get_full_name $partition]
     set pin [get_pins $name/core_clk]
-    set pin_buffer [[[[[ord::get_db_block] findInst $name] findITerm core_clk] getNet] getFirstOutput] getInst]
+    set pin_buffer [[[[[[ord::get_db_block] findInst $name] findITerm core_clk] getNet] getFirstOutput] getInst]
     set location [$pin_buffer getLocation]
     set added 0
     while {1} {

@@ -23,7 +23,7 @@ estimate_parasitics -placement
 # Buffer each partition's clock pin
 # The tree reaches the partitions over long macro-tree wires, with edges of up to 174 ps at their
 # clock pins. A buffer at each pin restores the edge for the partition's own tree.
-foreach partition [get_cells u_rhs*] {
+foreach partition [get_cells -filter "ref_name == dslash_rhs" u_rhs*] {
     set name [get_full_name $partition]
     set pin [[ord::get_db_block] findInst $name]
     lassign [[$pin findITerm core_clk] getAvgXY] found x y
@@ -70,7 +70,7 @@ proc top_register_mean {} {
 }
 
 estimate_parasitics -placement
-foreach partition [get_cells u_rhs*] {
+foreach partition [get_cells -filter "ref_name == dslash_rhs" u_rhs*] {
     set name [get_full_name $partition]
     set pin [get_pins $name/core_clk]
     set pin_buffer [[[[[[ord::get_db_block] findInst $name] findITerm core_clk] getNet] getFirstOutput] getInst]

@@ -146,3 +146,13 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router and deck)
      - 3,041 of the top's 23,690 cells
      - :doc:`tile-route-3`
+   * - rhs-route-5
+     - dslash_rhs
+     - GDS, abstract and full ``signoff run``, in a fresh clone
+     - +18.7 (func, SS_EOL)
+     - 0
+     - +5.5 (func, FF)
+     - 0
+     - 0
+     - 4,437 cells and 11,236 SRAM, 54% at the floorplan
+     - :doc:`rhs-route-5`

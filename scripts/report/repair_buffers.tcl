@@ -11,10 +11,10 @@ set tech [ord::get_db_tech]
 
 # Find the repair buffers
 # The resizer names its buffers by purpose: hold for hold repair, and wire, place, load_slew, split
-# and rebuffer for slew, capacitance and setup repair. Port buffers (input, output) are counted
-# apart.
+# and rebuffer for slew, capacitance and setup repair, after the hierarchy of the cell they serve.
+# Port buffers (input, output) are counted apart.
 proc purpose {inst} {
-    if {![regexp {^(hold|wire|place|load_slew|split|rebuffer|max_cap|input|output)[0-9]+$} [$inst getName] -> prefix]} {
+    if {![regexp {(?:^|/)(hold|wire|place|load_slew|split|rebuffer|max_cap|input|output)[0-9]+$} [$inst getName] -> prefix]} {
         return ""
     }
     return [dict get {hold hold wire slew place slew load_slew slew split slew rebuffer slew max_cap slew input port output port} $prefix]
@@ -63,7 +63,8 @@ proc loads_of {net} {
 }
 
 # Name the class of a net from its ends
-# The first rule that matches an end wins, so a scan path through a partition counts as scan.
+# The first rule that matches an end wins, so a scan path through a partition counts as scan. A net
+# that matches no rule is counted under the unit that drives it.
 set rules {
     scan {^port scan_|/SI$|/SE$|^pin u_rhs[0-9]/scan_}
     axi {^port axi_|^pin u_axi_regs/}
@@ -84,7 +85,11 @@ proc class_of {ends rules} {
             }
         }
     }
-    return other
+    set source [lindex $ends 0]
+    if {[regexp {^pin ([^/]+)/} $source -> unit] && [string match u_* $unit]} {
+        return "other $unit"
+    }
+    return "other top"
 }
 
 # Measure a net's length by layer
@@ -140,16 +145,21 @@ puts "repair buffers: $total in $database"
 
 # Report by class
 set layers [lmap layer [$tech getLayers] {
-    if {[$layer getRoutingLevel] == 0} continue
-    $layer getName
+    set name [$layer getName]
+    if {[$layer getRoutingLevel] == 0 || ![llength [dict filter $lengths key "* $name"]]} continue
+    set name
 }]
-set header [format "repair buffers: %-10s %6s %6s %6s" class slew hold port]
+set header [format "repair buffers: %-26s %6s %6s %6s" class slew hold port]
 foreach layer $layers {
     append header [format " %7s" $layer]
 }
 puts "$header   (um of the buffers' output nets)"
-foreach class [concat [dict keys $rules] other] {
-    set line [format "repair buffers: %-10s" $class]
+set others [lsort -unique [lmap key [dict keys $counts] {
+    if {![string match "other *" $key]} continue
+    join [lrange $key 0 1]
+}]]
+foreach class [concat [dict keys $rules] $others] {
+    set line [format "repair buffers: %-26s" $class]
     set any 0
     foreach kind {slew hold port} {
         set count [expr {[dict exists $counts "$class $kind"] ? [dict get $counts "$class $kind"] : 0}]

@@ -183,11 +183,11 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition's size follows from its area. The plan counted about 24,000 standard cells of about 0.12 um2 (2,900 um2) and eight banks of 11,236 um2 (16.72 x 84 um each), 14,100 um2 in all, which at a starting utilization of 54% needs a core of about 162 um square. The first synthesis gave 30,063 cells of about 3,700 um2 (run rhs-place-1), so the floorplan keeps the width that the bank row sets and grows the height. With the clock gates that synthesis now infers, the partition is 27,733 cells at synthesis, and the die is 166.08 x 174.96 um at 54% starting utilization (run rhs-route-1).
+The partition's size follows from its area. The plan counted about 24,000 standard cells of about 0.12 um2 (2,900 um2) and eight banks of 11,236 um2 (16.72 x 84 um each), 14,100 um2 in all, which at a starting utilization of 54% needs a core of about 162 um square. The first synthesis gave 30,063 cells of about 3,700 um2 (run rhs-place-1), so the floorplan keeps the width that the bank row sets and grows the height. With the clock gates that synthesis now infers, the partition is 27,809 cells at synthesis. The outline is frozen at 166.08 x 174.96 um (29,057 um2), and the netlist fills 53.47% of its core (run rhs-route-5). The floorplan stops with an error if a later netlist would fill more than 54%, so that the die never grows unseen.
 
 The eight banks stand in one row along the top edge, away from the pin corner, as four back-to-back pairs. Each SRAM has its pins on one side edge, so a pair's pin edges face outward, into pin channels. The row is 133.8 um of SRAM. With three inner channels of 7 um between pairs (two pin edges each) and two end channels of 3.5 um (one pin edge each), it fills 161.8 um, the width of the core. M5 and M6 over the banks are kept for pin escape and the 1,024-bit read bus.
 
-The read mux and the lanes are placed below the middle of the row, where the read bus is shortest. The signal pins stand in two short runs at the lower left corner, on the left and bottom edges, where the interface registers are placed.
+The read mux and the lanes are placed below the middle of the row, where the read bus is shortest. The read mux's 104 word registers are fixed there for global placement, in eight rows of thirteen, and the placer draws the mux between them and the bank pins. Without them the mux followed the lanes to the pin corner and the far bank pairs drove it over about 140 um (run rhs-route-4). With them the farthest bank pin is 70 um from its load (run rhs-route-5). The signal pins stand in two short runs at the lower left corner, on the left and bottom edges, where the interface registers are placed.
 
 Tile
 ~~~~

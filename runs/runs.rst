@@ -156,3 +156,13 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0
      - 4,437 cells and 11,236 SRAM, 54% at the floorplan
      - :doc:`rhs-route-5`
+   * - tile-route-4
+     - dslash_tile
+     - GDS and ``make signoff`` from a fresh clone (slack and flat setup fail, electrical open)
+     - -9.2 (SS_EOL); -35.9 flat
+     - -89.6
+     - +8.6 (FF); +5.4 flat
+     - 0
+     - 0 (router and deck)
+     - 3,022 of the top's 23,530 cells
+     - :doc:`tile-route-4`

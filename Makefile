@@ -40,7 +40,8 @@ help:
 	@echo "make scan-shift               shift through every chain of both placed levels; test-scan-shift shows it failing"
 	@echo "make scan-shift-final         the same on the final netlists"
 	@echo "make cts-LEVEL, grt-LEVEL, route-LEVEL, eco-LEVEL, final-LEVEL   the stages after placement"
-	@echo "make handoff                  the hand-off views; make signoff rebuilds to GDS and runs every sign-off check"
+	@echo "make handoff                  the hand-off views and reports in build/handoff, read back; test-handoff breaks each read-back"
+	@echo "make signoff                  rebuilds to GDS, runs every sign-off check, then the hand-off"
 	@echo "make report-LEVEL             timing at SS_EOL, congestion, a layout picture and stage run times"
 	@echo "make pictures                 the routed layout pictures in doc/pictures, from both final databases"
 	@echo "make check-floorplan          floorplan and scan targets on the placed partition"
@@ -168,13 +169,13 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
 	cp $$< $$@
 
 # ECO on the routed database
-# It starts from the routed copy each time and writes the stage's 5_route.odb, which the final
-# stage reads.
+# It starts from the routed copy each time and writes eco.odb, which the final stage takes. With
+# nothing to repair, eco.odb is the routed database unchanged.
 .PHONY: eco-$(1)
 eco-$(1): $(BUILD)/$(1)/eco.done
 
 $(BUILD)/$(1)/eco.inputs: FORCE $(BUILD)/$(1)/route.done
-	$$(call record_inputs,$(BUILD)/$(1)/route.done flow/common/eco.tcl,)
+	$$(call record_inputs,$(BUILD)/$(1)/route.done flow/common/eco.tcl flow/common/extract.tcl,)
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.inputs
 	@echo "eco-$(1): started $$$$(date +%T)"
@@ -184,14 +185,13 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.inputs
 	cp $(call results,$(1))/5_route.odb $(BUILD)/$(1)/eco.odb
 	cp $$< $$@
 
-# The final stage takes the ECO's database with ECO=1, else the routed one.
-final_source = $(if $(filter 1,$(ECO)),eco,route)
-$(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/$$(final_source).done
-	$$(call record_inputs,$(BUILD)/$(1)/$$(final_source).done,)
+# Final views from the ECO's database
+$(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/eco.done
+	$$(call record_inputs,$(BUILD)/$(1)/eco.done,)
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.inputs
 	@echo "final-$(1): started $$$$(date +%T)"
-	cp $(BUILD)/$(1)/$$(if $$(filter 1,$$(ECO)),eco,routed).odb $(call results,$(1))/5_route.odb
+	cp $(BUILD)/$(1)/eco.odb $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	for suffix in odb gds v sdc def; do cp $(call results,$(1))/6_final.$$$$suffix $(BUILD)/$(1)/final.$$$$suffix; done
 	cp $$< $$@
@@ -365,33 +365,22 @@ pictures: $(BUILD)/dslash_rhs/final.done $(BUILD)/dslash_tile/final.done
 	done
 
 # Hand-off views
-# The partition's GDS, abstract, Liberty per corner, netlist, parasitics and constraints, and the
-# top's GDS, netlist, parasitics and constraints.
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(BUILD)/dslash_rhs/abstract.done $(BUILD)/dslash_tile/final.done
-	mkdir -p $(HANDOFF)/dslash_rhs $(HANDOFF)/dslash_tile
-	cp $(PARTITION_ABSTRACT)/dslash_rhs.lef $(PARTITION_ABSTRACT)/dslash_rhs_*.lib $(HANDOFF)/dslash_rhs/
-	for level in dslash_rhs dslash_tile; do \
-	  for suffix in gds v sdc; do cp $(BUILD)/$$level/final.$$suffix $(HANDOFF)/$$level/$$level.$$suffix; done; \
-	  cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	done
-	@ls -l $(HANDOFF)/*
+include scripts/handoff/handoff.mk
 
 # Full sign-off
-# Rebuilds both levels to GDS, then runs the sign-off command at each level and the project's own
-# scripts. It takes hours and runs outside CI. Every step runs, and the target fails at the end if
-# any of them failed.
+# Rebuilds both levels to GDS, then runs the sign-off command at each level, the hand-off, which
+# copies the sign-off reports, and the project's own scripts. It takes hours and runs outside CI.
+# Every step runs, and the target fails at the end if any of them failed.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for step in final-dslash_rhs abstract-dslash_rhs final-dslash_tile check-bump-sources handoff; do \
+	for step in final-dslash_rhs abstract-dslash_rhs final-dslash_tile check-bump-sources; do \
 	  echo "signoff: make $$step"; $(MAKE) --no-print-directory $$step || exit 1; \
 	done; \
 	for level in dslash_rhs dslash_tile; do \
 	  echo "signoff: signoff run signoff/$$level.toml"; signoff run signoff/$$level.toml || status=1; \
 	done; \
-	for step in four-state scan-shift-final clock-layers vt-share flat-timing; do \
+	for step in handoff test-handoff four-state scan-shift-final clock-layers vt-share flat-timing; do \
 	  echo "signoff: make $$step"; $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	echo "signoff: $$([ $$status = 0 ] && echo 'every step passed' || echo 'some steps failed, see above')"; \

@@ -41,4 +41,53 @@ Router rules
 Hand-off views
 --------------
 
-The hand-off views of each level are GDS, the partition's LEF abstract, Liberty for each corner, netlist, SPEF and SDC, with the timing and IR-drop reports of each level's sign-off run. At this revision the flow ends at global placement, so none of these views is built yet.
+``make handoff`` writes the views of both levels into ``build/handoff`` from the final databases, copies the reports of each level's closing ``signoff run`` beside them, reads the views back and lists every file in ``manifest.csv``. It never starts the flow, so you run it after ``make final-dslash_tile`` and the two sign-off runs, as ``make signoff`` does. A missing database, view or report fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL/LEVEL.gds``
+     - Layout. The top's GDS contains the partition's layout, and the SRAMs appear as empty cells, because the kit ships only their abstracts.
+   * - ``LEVEL/LEVEL.lef``
+     - Abstract
+   * - ``LEVEL/LEVEL_SS_EOL.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model at each corner
+   * - ``LEVEL/LEVEL.v``
+     - Final netlist, without fill and tap cells
+   * - ``LEVEL/LEVEL.spef``
+     - Parasitics extracted by the flow
+   * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode
+   * - ``reports/LEVEL/``
+     - The sign-off run's ``report.json``, ``timing_summary.csv`` and ``timing/MODE/CORNER/`` (worst setup and hold paths, slew and capacitance), ``ir_summary.csv`` and ``ir/`` (drop of each rail)
+   * - ``readback/``
+     - Logs of the read-backs
+   * - ``manifest.csv``
+     - Every file with its level, view, mode, corner, SHA-256 and the commit of the checkout that wrote it, marked ``-dirty`` when the checkout had changes
+
+The constraints are the sign-off modes' constraints as read on the final database and written out by ``write_sdc``, with every object and value resolved. Each port delay names the clock pin of the register nearest the mean clock arrival as its reference pin, so the files apply to the handed-off netlist only.
+
+The partition's abstract is the one that the top was built with. Its Liberty views come from the flow's constraints, in which the scan controls are free. The top's views come from the func constraints as written for the hand-off. ``ctrl_clk`` is left out of them, because ``write_timing_model`` writes arcs against clocks of ports only, so the AXI4-Lite arcs are against the rising edge of ``core_clk``, which is also the control clock's rising edge. You apply the control clock's period and phase at the tile from ``ctrl_phase``. The scan ports (held or false in func) and the reserved, unread and constant bits that the sign-off configuration lists have no arcs, and you time scan shift at the tile from the netlist, the SPEF and the shift constraints. Every view is written in an OpenROAD session with one corner, with the partition's view of the same corner loaded, and without port drivers. With several corners loaded the fast view gets the slow corner's delays, and ``write_timing_model`` counts a port's driving cell, clock port included, into every arc.
+
+The top's LEF follows the L. ``write_abstract_lef`` writes the outline's bounding box, and the obstruction that the database keeps over the notch on every layer makes each bloated obstruction cover the notch as well. The hand-off cuts every obstruction rectangle to the L, so that no obstruction or pin of the tile lies in the notch on any layer. SIZE stays the bounding box, because LEF has no other form, and the kit's technology LEF has no OVERLAP layer for an outline polygon, so a placer that checks overlaps by SIZE alone reports the router as overlapping the tile.
+
+Read-backs
+~~~~~~~~~~
+
+Each read-back is run on the views as written and must print its PASS line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read-back
+     - What it checks
+   * - LEF and Liberty, each level and mode
+     - A fresh OpenROAD session reads the kit's technology LEF and cells, the level's LEF and its three Liberty views. The LEF's pins and each view's pins must match, and the three views must have the same arcs. A wrapper with the block's ports places the block as a macro in a small floorplan and times it against the mode's constraints that name ports and clocks. Every pin with an arc must be reached by a timing path at every corner, unless the mode holds it by case analysis or makes it a false path. At the top, no obstruction or pin may lie in the notch of the final database's outline.
+   * - GDS
+     - KLayout counts the instances of each cell directly under ``dslash_tile`` and under ``dslash_rhs`` and compares them with the instance masters of each level's netlist. Fill, tap and decap cells and via cells are left out, and every master but the SRAMs must have a layout.
+
+``make test-handoff`` gives each read-back one broken view written from the hand-off: the partition's LEF without the pin ``site_go``, its typical view without an arc of ``site_go``, the top's GDS without one partition and the top's abstract as ``write_abstract_lef`` leaves it. It also copies the reports of a sign-off run that lacks one timing report. Each must fail with its own message.
+
+The read-back prints a worst setup and hold slack at each corner, but port delays count there from the clock port, not from the register that the reference pin names, so these figures are below sign-off's by about the block's clock insertion delay. The timing figures of record are those in ``reports/``.

@@ -4,86 +4,224 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 
-# Time against the built tree with extracted parasitics
+# Time against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Give the cuts their resistance
-# The technology LEF has none, so extraction would take every via as a short. These are the
-# platform's values per cut, in ohms, which sign-off's extraction also uses.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+# Extract in a session of its own
+# Extraction rewrites every wire of the database that it runs on and drops the router's patches
+# (all 51,263 of them in the routed partition), which the ECO's detailed route then takes for
+# hundreds of thousands of violations. This session therefore only reads the SPEF of a written
+# database.
+proc extract {name database} {
+    set ::env(EXTRACT_ODB) $database
+    set ::env(EXTRACT_SPEF) $::env(OBJECTS_DIR)/eco_$name.spef
+    exec {*}$::env(OPENROAD_CMD) -no_splash $::env(PROJECT_ROOT)/flow/common/extract.tcl >@ stdout 2>@ stderr
+    read_spef $::env(EXTRACT_SPEF)
 }
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "eco: before"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Summarize timing and the electrical checks
+# Repair leaves clock nets to the tree, whose leaf clusters reach 24 sinks against the flow's fanout
+# limit of 20, so violations on data nets are counted apart. The fanout count is taken from the
+# report, because sta::max_fanout_violation_count ends the session with a segmentation fault when
+# no fanout report ran before it.
+proc summary {stage} {
+    set figures [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min]]
+    set line "setup [format %+.1f [dict get $figures setup]] ps, hold [format %+.1f [dict get $figures hold]] ps"
+    foreach {check name unit digits} {max_slew slew " ps" 1 max_capacitance cap " fF" 1 max_fanout fanout "" 0} {
+        sta::redirect_string_begin
+        report_check_types -$check -violators
+        set report [sta::redirect_string_end]
+        puts -nonewline $report
+        set violations 0
+        set data 0
+        foreach {row pin} [regexp -all -line -inline {^(\S+)[ \t].*\(VIOLATED\)$} $report] {
+            incr violations
+            set object [sta::find_pin $pin]
+            if {$object eq "NULL" || ![sta::is_clock $object]} {
+                incr data
+            }
+        }
+        set limit [sta::${check}_check_limit]
+        set worst [expr {$limit - [sta::${check}_check_slack]}]
+        dict set figures $name $violations
+        dict set figures ${name}_data $data
+        dict set figures ${name}_worst $worst
+        append line ", $name $violations ($data on data nets) worst [format %.${digits}f $worst]$unit\
+            of [format %.${digits}f $limit]$unit"
+    }
+    puts "eco: $stage $line"
+    return [dict set figures line $line]
+}
+
+extract before $::env(RESULTS_DIR)/5_route.odb
+set before [summary before]
+
+# Keep the routed database when nothing needs repair
+set data_violations [expr {[dict get $before slew_data] + [dict get $before cap_data] + [dict get $before fanout_data]}]
+if {$data_violations == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0} {
+    puts "eco: nothing to repair, the routed database is written unchanged"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    puts "eco: after [dict get $before line]"
+    exit
+}
 
 # Record each net's pins and their places
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
     }
     return [lsort $pins]
 }
+remove_fillers
 set signatures [dict create]
 foreach net [$block getNets] {
     dict set signatures [$net getName] [net_signature $net]
 }
-
-# Repair slews and hold on the extracted parasitics
-# The repair reads the routed wires, which the global-route estimate misses on detoured nets.
-# New nets have no parasitics until the next extraction, so each repair keeps a margin.
-remove_fillers
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-if {[info exists ::env(ECO_HOLD_MARGIN)]} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Legalize the new cells
-detailed_placement
-set changed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-        incr changed
-    }
-}
-puts "eco: $changed nets changed"
-
-# Route again
-# The detailed router reroutes every net that has guides, and an incremental global route leaves
-# the others without any, so the changed nets cannot be routed alone (run rhs-route-2).
-# Every signal net is routed again from a new global route instead.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+# Repair on the extracted parasitics
+# The nets that repair changes are timed on their global routes until the extraction after routing,
+# and routed slews have come out above that estimate, so a 15% slew margin is kept. It lies between
+# the flow's 10% and the 25% of the global route stage, because every net that repair leaves alone
+# is already timed on its extraction. The global-route estimate replaces the parasitics of every net,
+# so the extraction is read back over it.
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
-pin_access
-global_route -congestion_iterations 30 -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+estimate_parasitics -global_routing
+read_spef $::env(OBJECTS_DIR)/eco_before.spef
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10 -verbose
+if {[info exists ::env(ECO_HOLD_MARGIN)] || [dict get $before hold] < 0} {
+    set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+    repair_timing -hold -hold_margin $hold_margin -verbose
+}
+
+# Legalize the new and resized cells alone
+# Every other placed cell is locked, so that legalization moves no cell whose wires are kept.
+set locked {}
+set movable 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } else {
+        incr movable
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $movable cells to legalize"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Remove the wires of the changed nets
+set changed {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+        lappend changed $name
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "eco: [llength $changed] nets changed"
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Route the changed nets
+# The router takes up only nets without wires in its first three iterations, and later iterations
+# rip up the nets next to each marker, so a few untouched nets are routed again as well (47 beside
+# 155 changed nets in a trial on the partition). A pin of an untouched net can be left without an access
+# point next to a new cell (DRT-1231), and that net then loses its wires as well and the router runs
+# again.
+if {![llength $changed]} {
+    puts "eco: no net changed, so the router is not run"
+} else {
+    # Lift the spacing rule of the clock nets
+    # The router reads the clock wires that taper at their pins with the doubled spacing of the
+    # rule, so it finds markers against the rails that the routed database does not have (114 on M1
+    # and M2 in the partition). Repairing them rerouted core_clk without its port (DRT-0206). The
+    # ECO changes no clock net, so the rule is lifted while the router runs and set back after it.
+    set ruled {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lappend ruled $net [$net getNonDefaultRule]
+            $net setNonDefaultRule NULL
+        }
+    }
+
+    set started [clock seconds]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {![llength $pins] || $attempt == 3} {
+            error $message
+        }
+        foreach {match pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst ne "NULL"} {
+                set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            } else {
+                set net [[$block findBTerm $pin] getNet]
+            }
+            puts "eco: $pin has no access point, net [$net getName] loses its wires"
+            lappend changed [$net getName]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    set violations [drt::detailed_route_num_drvs]
+    puts "eco: detailed route took [expr {([clock seconds] - $started) / 60}] min in $attempt runs,\
+        $violations violations"
+    foreach {net rule} $ruled {
+        $net setNonDefaultRule $rule
+    }
+    set changed_file [open $::env(REPORTS_DIR)/eco_changed_nets.txt w]
+    puts $changed_file [join $changed \n]
+    close $changed_file
+    if {$violations > 0 || ![design_is_routed]} {
+        utl::error FLW 70 "eco: the route left $violations violations or unrouted nets"
+    }
+}
+
+# Fill and check the rows
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Time the repaired design
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "eco: after"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+extract after $::env(RESULTS_DIR)/5_route.odb
+set after [summary after]
+puts [format "eco: %-20s %10s %10s" figure before after]
+foreach {key label digits} {setup {setup slack ps} 1 hold {hold slack ps} 1 slew {slew violations} 0
+        slew_worst {worst slew ps} 1 cap {cap violations} 0 cap_worst {worst cap fF} 1
+        fanout {fanout violations} 0 fanout_worst {worst fanout} 0} {
+    puts [format "eco: %-20s %10.${digits}f %10.${digits}f" $label [dict get $before $key] [dict get $after $key]]
+}

@@ -46,7 +46,7 @@ Open, each with its figure in `signoff/pending`:
 - The top's setup on the vector tag (`vec_data[105]` and neighbours) into the vector distribution's counters, -9.2 ps at sign-off and -35.9 ps flat. The counters are clocked 82 ps before the port registers' mean that the budget counts from.
 - Two data slews at the top, up to 117.1 ps, on long horizontal nets above the lower partitions.
 - The top's clock-layer share, 84.01% against 90%. The global router routes trunk nets that drive clock gates in the signal range, and one gated tree's root net runs wholly below M6 for a reason not yet found.
-- The ECO stage (`make eco-LEVEL`) repairs on extracted parasitics but does not yet route incrementally: a trial on the partition took 41 minutes to route 155 changed nets and left 177 markers. `make final-LEVEL` reads the routed database, or the ECO's with `ECO=1`, and the closing run used the routed ones.
+- The ECO stage (`make eco-LEVEL`), which `make final-LEVEL` now always runs, repairs slews on extracted parasitics, legalizes only the new cells and routes only the nets that it changed, with the few neighbours that the router takes up. It keeps the routed database when nothing needs repair. The closing run (tile-route-4) was built before it and did not use it. It has no setup repair, so the top's setup miss stays until its cause is fixed.
 - The top's hold repair adds about 7,440 buffers, mostly on the scan paths and the 256 link inputs, and slew repair about 5,070, so the top has 23,530 cells against a plan of about 13,000.
 
 RTL freeze is declared at commit d9b68a0, the last change to `rtl/`. It guards the partition's assertions until a reset has been seen, because a gate-level run starts its registers at random, and leaves the synthesized logic as it was at commit 48da82c. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
@@ -63,7 +63,7 @@ The test command, which CI runs:
 
 It runs the model's own checks, the four-state simulation and its failing case, builds the end-of-life Liberty, runs `signoff --only lock,design,bench,mutants` at both levels, takes the partition through global placement with the floorplan check (and the check's own failing case), synthesizes the top and runs `signoff --early` at both levels. It ends with a line `N passed, M failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, writes the hand-off views (`make handoff`: the partition's GDS, LEF, Liberty per corner, netlist, SPEF and SDC, and the top's GDS, netlist, SPEF and SDC), runs `signoff run` at both levels and then the project's own scripts: `make four-state`, `make scan-shift-final`, `make clock-layers`, `make vt-share` and `make flat-timing`. It takes hours and runs outside CI. Stages can be run one by one (`make synth-LEVEL` to `make final-LEVEL`); `make pictures` writes the routed layout pictures; `make help` lists them.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` at both levels, writes the hand-off (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode for both levels, the sign-off timing and IR-drop reports, read-backs of the views and a manifest, in `build/handoff`; the integration notes list them) with `make test-handoff`, and then runs the project's own scripts: `make four-state`, `make scan-shift-final`, `make clock-layers`, `make vt-share` and `make flat-timing`. It takes hours and runs outside CI. Stages can be run one by one (`make synth-LEVEL` to `make final-LEVEL`); `make pictures` writes the routed layout pictures; `make help` lists them.
 
 ## Layout of the repository
 
@@ -72,10 +72,10 @@ It runs the model's own checks, the four-state simulation and its failing case, 
 | `rtl/` | SystemVerilog, one module per file; `dslash_pkg` sets `LANES` |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model, its self-test and the precision check |
-| `tests/cases/` | stimulus and expected results written by `model/make_cases.py`, and the floorplan check's bad case |
+| `tests/cases/` | stimulus and expected results written by `model/make_cases.py`, the floorplan check's bad case and the hand-off's broken views |
 | `sdc/` | constraints by level and mode |
 | `flow/` | the Tcl flow on OpenROAD-flow-scripts, by level and stage |
-| `scripts/` | kit set-up, checks, CI and pictures |
+| `scripts/` | kit set-up, checks, CI, pictures and the hand-off |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the table of runs and a record of each |

@@ -166,3 +166,13 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router and deck)
      - 3,022 of the top's 23,530 cells
      - :doc:`tile-route-4`
+   * - tile-eco-1
+     - dslash_tile
+     - incremental ECO and final views on a copy of tile-route-4, partial ``signoff run``
+     - -9.2 (SS_EOL)
+     - ``-``
+     - +8.4 (FF)
+     - 0
+     - 0 (router)
+     - ``-``
+     - :doc:`tile-eco-1`

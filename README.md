@@ -44,9 +44,9 @@ Closed: the specification, interface and review table; the bit-exact model and i
 Open, each with its figure in `signoff/pending`:
 
 - The top's setup on the vector tag (`vec_data[105]` and neighbours) into the vector distribution's counters, -9.2 ps at sign-off and -35.9 ps flat. The counters are clocked 82 ps before the port registers' mean that the budget counts from.
-- Two data slews at the top, up to 117.1 ps, on long horizontal nets above the lower partitions.
+- Two data slews at the top, up to 117.1 ps, on long horizontal nets above the lower partitions. The ECO stage removes them on a copy (tile-eco-1); a closing run with it is still to come.
 - The top's clock-layer share, 84.01% against 90%. The global router routes trunk nets that drive clock gates in the signal range, and one gated tree's root net runs wholly below M6 for a reason not yet found.
-- The ECO stage (`make eco-LEVEL`), which `make final-LEVEL` now always runs, repairs slews on extracted parasitics, legalizes only the new cells and routes only the nets that it changed, with the few neighbours that the router takes up. It keeps the routed database when nothing needs repair. The closing run (tile-route-4) was built before it and did not use it. It has no setup repair, so the top's setup miss stays until its cause is fixed.
+- The ECO stage (`make eco-LEVEL`), which `make final-LEVEL` now always runs, repairs slews on extracted parasitics, legalizes only the new cells and routes only the nets that it changed, with the few neighbours that the router takes up. It keeps the routed database when nothing needs repair. The closing run (tile-route-4) was built before it and did not use it. On a copy of that run's routed top it added 31 buffers, routed the 65 changed nets to no violation in 28 minutes and brought the two slews to 103.8 ps at worst (run tile-eco-1). It has no setup repair, so the top's setup miss stays until its cause is fixed.
 - The top's hold repair adds about 7,440 buffers, mostly on the scan paths and the 256 link inputs, and slew repair about 5,070, so the top has 23,530 cells against a plan of about 13,000.
 
 RTL freeze is declared at commit d9b68a0, the last change to `rtl/`. It guards the partition's assertions until a reset has been seen, because a gate-level run starts its registers at random, and leaves the synthesized logic as it was at commit 48da82c. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.

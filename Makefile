@@ -151,7 +151,7 @@ $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.inputs
 	cp $$< $$@
 
 $(BUILD)/$(1)/grt.inputs: FORCE $(BUILD)/$(1)/cts.done
-	$$(call record_inputs,$(BUILD)/$(1)/cts.done flow/common/fastroute.tcl flow/common/grt_slew.tcl $(wildcard flow/$(1)/grt.tcl),)
+	$$(call record_inputs,$(BUILD)/$(1)/cts.done flow/common/fastroute.tcl flow/common/grt_slew.tcl $(sort $(wildcard flow/$(1)/grt*.tcl)),)
 
 $(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/grt.inputs
 	@echo "grt-$(1): started $$$$(date +%T)"
@@ -240,14 +240,14 @@ $(BUILD)/dslash_rhs/abstract.inputs: FORCE $(BUILD)/dslash_rhs/$(abstract_stage)
 
 $(BUILD)/dslash_rhs/abstract.done: $(BUILD)/dslash_rhs/abstract.inputs
 	@echo "abstract-dslash_rhs: started $$(date +%T)"
-	rm -f $(call results,dslash_rhs)/dslash_rhs.lef $(call results,dslash_rhs)/dslash_rhs_*.lib
+	rm -f $(call results,dslash_rhs)/dslash_rhs.lef $(call results,dslash_rhs)/dslash_rhs_*.lib $(call results,dslash_rhs)/dslash_rhs_*.insertion
 	for corner in slow typ fast; do \
 	  $(call orfs,dslash_rhs,run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_SOURCE=$(abstract_stem) CORNERS=$$corner); \
 	done
 	mkdir -p $(PARTITION_ABSTRACT)
 	cp $(call results,dslash_rhs)/dslash_rhs.lef $(addprefix $(call results,dslash_rhs)/dslash_rhs_,slow.lib typ.lib fast.lib) \
-	  $(PARTITION_ABSTRACT)/
+	  $(addprefix $(call results,dslash_rhs)/dslash_rhs_,slow.insertion typ.insertion fast.insertion) $(PARTITION_ABSTRACT)/
 	cp $< $@
 
 $(BUILD)/dslash_tile/synth.inputs: $(BUILD)/dslash_rhs/abstract.done

@@ -36,6 +36,32 @@ if {[file exists $spef]} {
 # Write the views
 # The source latency is left out, because the top's tree supplies it.
 set_clock_latency -source 0 [all_clocks]
+
+# Write the registers' mean clock arrival behind the clock pin
+# The Liberty view gives only the earliest and latest sink (min and max clock_tree_path). The top
+# balances its tree against the partition's registers as a whole, and their mean lay 25 ps above
+# the middle of those two figures (run tile-route-4), so the mean is written beside the view.
+set total 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} {
+        continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_clock_gate]} {
+        continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+}
+if {$count == 0} {
+    utl::error FLW 53 "abstract: no register clock pin with an arrival"
+}
+set insertion_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.insertion
+set channel [open $insertion_file w]
+puts $channel [format "register_mean_ps %.2f registers %d" [expr {$total / $count}] $count]
+close $channel
+puts [format "abstract: %d registers at a mean of %.2f ps behind the clock pin" $count [expr {$total / $count}]]
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 set lef_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 write_abstract_lef -bloat_occupied_layers $lef_file

@@ -102,6 +102,13 @@ read_spef $::env(OBJECTS_DIR)/eco_before.spef
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10 -verbose
+# Setup is repaired on the extraction to 5 ps above zero, by threshold swaps, sizing and buffers;
+# gate cloning and buffer removal are left out, since they move or remove cells that keep their
+# wires. The flow's own repair at global route left paths at +0.1 ps that sign-off read at -9.2 ps
+# (run tile-route-4); the ECO's extraction read the same -9.2 ps (run tile-eco-1).
+if {[dict get $before setup] < 0} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
+}
 if {[info exists ::env(ECO_HOLD_MARGIN)] || [dict get $before hold] < 0} {
     set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
     repair_timing -hold -hold_margin $hold_margin -verbose

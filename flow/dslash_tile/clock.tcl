@@ -33,24 +33,25 @@ foreach partition [get_cells -filter "ref_name == dslash_rhs" u_rhs*] {
 }
 
 # Bring the partitions' registers level with the top's
-# The partition's Liberty view gives the insertion from its clock pin to its earliest and latest
-# sink (min and max clock_tree_path), and its registers are taken at the middle of the two. A
-# partition that is early gets delay buffers ahead of its pin buffer. Without them the partitions'
-# registers were 31 to 45 ps ahead of the top's (run tile-route-2), which the flow's hold margins on
-# the stream inputs stood in for.
-set partition_lib $::env(PARTITION_ABSTRACT)/dslash_rhs_slow.lib
-set handle [open $partition_lib]
-set text [read $handle]
-close $handle
-set insertion {}
-foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-        utl::error FLW 63 "clock: no ${kind}_clock_tree_path rise value in $partition_lib"
-    }
-    lappend insertion $value
+# The partition's abstract gives its registers' mean clock arrival behind its clock pin at the slow
+# corner, and a partition that is early gets delay buffers ahead of its pin buffer. Without them the
+# partitions' registers were 31 to 45 ps ahead of the top's (run tile-route-2), which the flow's hold
+# margins on the stream inputs stood in for. The middle of the Liberty view's earliest and latest
+# sink, taken in run tile-route-4, lay 25 ps below the registers' mean, so the partitions ended that
+# much later than the top's registers, and flat setup read the vector tag's paths 27 ps worse than
+# the top alone.
+set insertion_file $::env(PARTITION_ABSTRACT)/dslash_rhs_slow.insertion
+if {![file exists $insertion_file]} {
+    utl::error FLW 65 "clock: no partition insertion file $insertion_file"
 }
-set partition_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
-puts [format "clock: partition insertion %.1f to %.1f ps, registers taken at %.1f ps" {*}$insertion $partition_insertion]
+set handle [open $insertion_file]
+set line [gets $handle]
+close $handle
+if {![regexp {^register_mean_ps ([0-9.]+) registers ([0-9]+)$} $line -> partition_insertion partition_registers]} {
+    utl::error FLW 66 "clock: cannot read '$line' in $insertion_file"
+}
+puts [format "clock: partition registers at a mean of %.1f ps behind the pin (%d registers)" \
+    $partition_insertion $partition_registers]
 
 proc top_register_mean {} {
     set total 0.0
@@ -82,7 +83,9 @@ foreach partition [get_cells -filter "ref_name == dslash_rhs" u_rhs*] {
         set early [expr {$top_mean - $partition_mean}]
         puts [format "clock: %s registers at %.1f ps, the top's at %.1f ps, %d delay buffers" \
             $name $partition_mean $top_mean $added]
-        if {$early < 8.0 || $added >= 6} {
+        # One delay buffer moves a partition by about 21 ps, so a partition less than half of
+        # that early stays as it is.
+        if {$early < 11.0 || $added >= 6} {
             break
         }
         incr added

@@ -37,6 +37,10 @@ export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 15
+# The flow's setup repair works to 20 ps above zero. At global route it left the vector tag's paths
+# into the vector distribution's counters at +0.1 ps, and sign-off read them at -9.2 ps on the
+# extracted routes (run tile-route-4). The margin is a flow setting; the sign-off target stays 0.
+export SETUP_SLACK_MARGIN = 20
 # Cells left on top of a partition are moved out of it, and the scan chains are stitched by location
 # once the cells are placed, ahead of the stage checks.
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place_after.tcl
@@ -47,7 +51,7 @@ export PRE_CTS_TCL = $(BLOCK_FLOW)/clock_before.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
 
 # Global routing
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/grt_slew.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/grt_after.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(BLOCK_FLOW)/final_before.tcl

@@ -232,22 +232,25 @@ PARTITION_VIEWS_FROM ?= final
 PARTITION_ABSTRACT := $(BUILD)/dslash_rhs/abstract
 abstract_stage := $(if $(filter place,$(PARTITION_VIEWS_FROM)),place,final)
 abstract_stem := $(if $(filter place,$(PARTITION_VIEWS_FROM)),3_3_place_gp,6_final)
+# The files that the stage writes for each corner, recorded with its inputs
+abstract_views := lib insertion
 .PHONY: abstract-dslash_rhs
 abstract-dslash_rhs: $(BUILD)/dslash_rhs/abstract.done
 
 $(BUILD)/dslash_rhs/abstract.inputs: FORCE $(BUILD)/dslash_rhs/$(abstract_stage).done
-	$(call record_inputs,$(BUILD)/dslash_rhs/$(abstract_stage).done flow/common/abstract.tcl,$(abstract_stem))
+	$(call record_inputs,$(BUILD)/dslash_rhs/$(abstract_stage).done flow/common/abstract.tcl,$(abstract_stem) $(abstract_views))
 
 $(BUILD)/dslash_rhs/abstract.done: $(BUILD)/dslash_rhs/abstract.inputs
 	@echo "abstract-dslash_rhs: started $$(date +%T)"
-	rm -f $(call results,dslash_rhs)/dslash_rhs.lef $(call results,dslash_rhs)/dslash_rhs_*.lib $(call results,dslash_rhs)/dslash_rhs_*.insertion
+	rm -f $(call results,dslash_rhs)/dslash_rhs.lef $(foreach view,$(abstract_views),$(call results,dslash_rhs)/dslash_rhs_*.$(view))
 	for corner in slow typ fast; do \
 	  $(call orfs,dslash_rhs,run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_SOURCE=$(abstract_stem) CORNERS=$$corner); \
 	done
 	mkdir -p $(PARTITION_ABSTRACT)
-	cp $(call results,dslash_rhs)/dslash_rhs.lef $(addprefix $(call results,dslash_rhs)/dslash_rhs_,slow.lib typ.lib fast.lib) \
-	  $(addprefix $(call results,dslash_rhs)/dslash_rhs_,slow.insertion typ.insertion fast.insertion) $(PARTITION_ABSTRACT)/
+	cp $(call results,dslash_rhs)/dslash_rhs.lef \
+	  $(foreach view,$(abstract_views),$(addprefix $(call results,dslash_rhs)/dslash_rhs_,slow.$(view) typ.$(view) fast.$(view))) \
+	  $(PARTITION_ABSTRACT)/
 	cp $< $@
 
 $(BUILD)/dslash_tile/synth.inputs: $(BUILD)/dslash_rhs/abstract.done

@@ -96,3 +96,20 @@ test-flat-timing:
 	  ^flat timing: FAIL missing file $(BUILD)/dslash_rhs/missing.spef,\
 	  TIMING_CORNER=slow $(flat_inputs) PARTITION_SPEF=$(BUILD)/dslash_rhs/missing.spef \
 	  sta -no_splash -threads $(THREADS) -exit scripts/report/flat_timing.tcl)
+
+# Pin table of the integration notes
+# It is written into doc/ from the top's final database, and the bad case unplaces one port's pin
+# in a copy of that database.
+.PHONY: pin-table test-pin-table
+pin-table:
+	$(call run_report,pin-table,$(BUILD)/dslash_tile/report/pin_table.log,pin table,\
+	  PIN_TABLE_ODB=$(REPORT_ODB_dslash_tile) PIN_TABLE_RST=doc/pin_table.rst \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/report/pin_table.tcl)
+
+test-pin-table:
+	PIN_TABLE_ODB=$(REPORT_ODB_dslash_tile) PIN_TABLE_BAD_ODB=$(BUILD)/dslash_tile/report/pin_table_unplaced.odb \
+	  openroad -no_splash -threads $(THREADS) -exit tests/cases/pin_table_unplaced.tcl
+	$(call run_bad_case,test-pin-table,$(BUILD)/dslash_tile/report/pin_table_bad.log,\
+	  ^pin table: FAIL no placed pin on 1 of [0-9]+ ports: vec_data\[64\],\
+	  PIN_TABLE_ODB=$(BUILD)/dslash_tile/report/pin_table_unplaced.odb PIN_TABLE_RST=$(BUILD)/dslash_tile/report/pin_table_bad.rst \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/report/pin_table.tcl)

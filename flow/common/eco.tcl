@@ -106,8 +106,20 @@ repair_design -slew_margin 15 -cap_margin 10 -verbose
 # gate cloning and buffer removal are left out, since they move or remove cells that keep their
 # wires. The flow's own repair at global route left paths at +0.1 ps that sign-off read at -9.2 ps
 # (run tile-route-4); the ECO's extraction read the same -9.2 ps (run tile-eco-1).
+# At the top, paths into the control registers are left out of this repair. With the slow and fast
+# corners loaded together, the divided control clock takes part of its latency from the fast corner,
+# and the control registers' capture edge read 141 ps early at the slow corner: -158 ps on the AXI
+# response registers against +7 ps with the slow corner alone (clock tree database of run
+# tile-route-5). Sign-off, one corner at a time, times those paths.
 if {[dict get $before setup] < 0} {
+    set control_clocks [get_clocks -quiet ctrl_clk]
+    if {[llength $control_clocks]} {
+        set_false_path -setup -to $control_clocks
+    }
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
+    if {[llength $control_clocks]} {
+        unset_path_exceptions -setup -to $control_clocks
+    }
 }
 if {[info exists ::env(ECO_HOLD_MARGIN)] || [dict get $before hold] < 0} {
     set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]

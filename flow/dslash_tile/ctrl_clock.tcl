@@ -19,15 +19,29 @@ if {![info exists ::ctrl_divider_net]} {
     set ::ctrl_divider_net [[$divider_clock getNet] getName]
     $divider_clock disconnect
     puts "ctrl clock: divider clock pin taken off $::ctrl_divider_net"
+
+    # Keep the divider where placement put it
+    # The tree builder moved the divider from the hub to the left channel, 80 to 250 um from most
+    # control registers, which left the control tree's first wires with 150 to 190 ps edges (run
+    # tile-route-5). It is held in place until the tree is built.
+    $divider setPlacementStatus FIRM
+    puts [format "ctrl clock: divider held at (%.1f, %.1f)" \
+        [ord::dbu_to_microns [lindex [$divider getLocation] 0]] [ord::dbu_to_microns [lindex [$divider getLocation] 1]]]
     return
 }
+
+$divider setPlacementStatus PLACED
+puts [format "ctrl clock: divider at (%.1f, %.1f) after the tree" \
+    [ord::dbu_to_microns [lindex [$divider getLocation] 0]] [ord::dbu_to_microns [lindex [$divider getLocation] 1]]]
 
 # Merge the tree builder's copies of the divider
 # The tree builder splits a clock's sinks into a macro tree and a register tree, and where the root
 # is a clock gate it can give one of them a copy of the gate. The copy takes the divider's open
 # clock pin, and its output would carry core_clk instead of the generated ctrl_clk, so its loads go
 # back to the divider's output and the copy is removed.
+# The copy stands beside its loads, which can be far from the divider, so a buffer takes its place.
 set divider_output [[$divider findITerm GCLK] getNet]
+set copy_loads {}
 foreach copy [$block getInsts] {
     if {![string match "clone_*u_ctrl_gate/u_icg" [$copy getName]]} {
         continue
@@ -37,13 +51,60 @@ foreach copy [$block getInsts] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set iterm
     }]
+    set location [$copy getLocation]
+    set load_names [lmap iterm $loads { $iterm getName }]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $divider_output
     }
-    puts "ctrl clock: [llength $loads] loads of [$copy getName] moved to the divider's output"
     odb::dbInst_destroy $copy
     odb::dbNet_destroy $copy_output
+    lappend copy_loads [list $location $load_names]
+}
+estimate_parasitics -placement
+set copies 0
+foreach entry $copy_loads {
+    lassign $entry location load_names
+    set load_pins [lmap name $load_names { sta::find_pin $name }]
+    incr copies
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $load_pins \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+        -buffer_name ctrl_clock_copy_$copies -net_name ctrl_clock_copy_$copies
+    puts "ctrl clock: [llength $load_pins] loads of the divider's copy moved behind a buffer in its place"
+}
+estimate_parasitics -placement
+
+# Buffer clock gates that drive their registers directly
+# A gate whose branch went with a copy has no tree below it.
+foreach gate [get_cells -hierarchical -filter "is_clock_gate"] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set sinks [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[llength $sinks] <= 8} {
+        continue
+    }
+    set buffered 0
+    foreach sink $sinks {
+        if {[string match BUF* [get_property [get_cells -of_objects $sink] ref_name]]} {
+            set buffered 1
+            break
+        }
+    }
+    if {$buffered} {
+        continue
+    }
+    set name [get_full_name $gate]
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+    }
+    set centre [list [ord::dbu_to_microns [expr {round($x / [llength $sinks])}]] \
+        [ord::dbu_to_microns [expr {round($y / [llength $sinks])}]]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $sinks -location $centre \
+        -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+    puts "ctrl clock: [llength $sinks] registers of $name behind a buffer"
 }
 
 # Measure both trees
@@ -83,9 +144,12 @@ puts [format "ctrl clock: %d control registers %.1f ps behind the divider, %d co
 # Feed the divider from the tree net that arrives in time
 # The divider's own delay and its input wire take about 45 ps. A second choice corrects the first by
 # what it missed.
-proc tree_net_before {block target} {
-    set best ""
-    set best_arrival -1
+# The nets within 30 ps before the target are taken by their driver's distance from the divider, so
+# that the divider's input wire stays short. Chosen by arrival alone, the tree's root net fed it over
+# about 180 um with a 137 ps edge at its clock pin (run tile-route-5).
+proc tree_net_before {block target divider} {
+    lassign [$divider getLocation] divider_x divider_y
+    set candidates {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
             continue
@@ -100,20 +164,28 @@ proc tree_net_before {block target} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival <= $target && $arrival > $best_arrival} {
-            set best $net
-            set best_arrival $arrival
+        if {$arrival > $target} {
+            continue
         }
+        lassign [[$driver getInst] getLocation] x y
+        lappend candidates [list $net $arrival [expr {abs($x - $divider_x) + abs($y - $divider_y)}]]
     }
-    if {$best eq ""} {
+    if {![llength $candidates]} {
         utl::error FLW 61 "ctrl clock: no tree net arrives by [format %.1f $target] ps"
     }
-    return [list $best $best_arrival]
+    set latest [lindex [lsort -real -decreasing -index 1 $candidates] 0 1]
+    set near {}
+    foreach candidate $candidates {
+        if {[lindex $candidate 1] >= $latest - 30.0} {
+            lappend near $candidate
+        }
+    }
+    return [lrange [lindex [lsort -integer -index 2 $near] 0] 0 1]
 }
 
 set target [expr {$core_tree - $ctrl_tree - 45.0}]
 for {set attempt 1} {$attempt <= 2} {incr attempt} {
-    lassign [tree_net_before $block $target] best best_arrival
+    lassign [tree_net_before $block $target $divider] best best_arrival
     $divider_clock disconnect
     $divider_clock connect $best
     estimate_parasitics -placement

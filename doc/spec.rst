@@ -43,26 +43,26 @@ Partition ports
 
 Every input is registered at the partition's edge and every output leaves from a register, so the paths between hub and partition are register to register.
 
-=================== ==== ======== =================================================================
-Port                Dir  Width    Function
-=================== ==== ======== =================================================================
-core_clk            in   1        core clock
-core_rst_n          in   1        synchronous reset, active low, from the tile's synchronizer
-site_go             in   1        start the next site (one cycle)
-site_ready          out  1        the next site's exponent reference is ready
-sweep_start         in   1        a new sweep begins: clear the window state (one cycle)
-plane_filled        in   1        one more plane of this RHS has been written (one cycle)
-plane_read_done     out  1        every read of the current output plane has been made (one cycle)
-bcast_data          in   32L      link broadcast, ``32 * LANES`` bits, lane l in bits 32l+31:32l
-fill_valid          in   1        write ``fill_data`` into a bank
-fill_bank           in   3        bank to write
-fill_addr           in   8        site address
-fill_data           in   104      vector word bits 103:0
-result_valid        out  1        a result is on ``result_data`` (one cycle)
-result_data         out  104      result bits 103:0
-scan_en, scan_mode  in   1        scan controls
-scan_in, scan_out   in/out 2      scan chains
-=================== ==== ======== =================================================================
+=================== ====== ======== =================================================================
+Port                Dir    Width    Function
+=================== ====== ======== =================================================================
+core_clk            in     1        core clock
+core_rst_n          in     1        synchronous reset, active low, from the tile's synchronizer
+site_go             in     1        start the next site (one cycle)
+site_ready          out    1        the next site's exponent reference is ready
+sweep_start         in     1        a new sweep begins: clear the window state (one cycle)
+plane_filled        in     1        one more plane of this RHS has been written (one cycle)
+plane_read_done     out    1        every read of the current output plane has been made (one cycle)
+bcast_data          in     32L      link broadcast, ``32 * LANES`` bits, lane l in bits 32l+31:32l
+fill_valid          in     1        write ``fill_data`` into a bank
+fill_bank           in     3        bank to write
+fill_addr           in     8        site address
+fill_data           in     104      vector word bits 103:0
+result_valid        out    1        a result is on ``result_data`` (one cycle)
+result_data         out    104      result bits 103:0
+scan_en, scan_mode  in     1        scan controls
+scan_in, scan_out   in/out 2        scan chains
+=================== ====== ======== =================================================================
 
 Timing at the partition's ports:
 
@@ -161,11 +161,11 @@ Clock trees
 
 Synthesis gates the clock of every group of eight or more registers that share an enable and have no synchronous reset over it, with an ``ICGx1_ASAP7_75t_L`` whose test enable is ``scan_en``. Registers whose reset overrides the enable keep a free clock, because their reset needs every edge.
 
-The tree of each level is built from its ``core_clk`` pin with LVT buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``), and the wire from the pin to the root buffer is repeated every 60 um. The nets above the leaf level are routed on M5 and M6 in the partition and on M6 and M7 at the top.
+The tree of each level is built from its ``core_clk`` pin with LVT buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``), and the wire from the pin to the root buffer is repeated every 60 um. The nets above the leaf level are routed on M5 and M6 in the partition and on M6 and M7 at the top. The global router treats that range as a preference at the top: it left about a third of the trunk nets' guide length on M2 to M5, in the channels and around the link SRAMs, even with the signal nets left out. After global routing, every guide segment of a trunk net below M6 that spans more than one routing cell is therefore moved to M6 or M7 by its direction, with via stacks at its ends, and the detailed router follows the guides.
 
 The SRAM clock pins stand at the far end of the bank row, 90 um and more from any register, and the tree builder would put them on a tree of their own, clocked well ahead of the registers. They are taken off the clock net before the tree is built. Each SRAM then gets a chain of ``BUFx6f`` buffers, at most 45 um apart, fed from the net of the register tree that is as many levels above the leaf buffers as the chain is long, so that the SRAM is clocked at the registers' depth. The top's link SRAMs are clocked the same way.
 
-At the top, each partition's ``core_clk`` pin is a sink of the top's tree, with the insertion delay of the partition's timing view (165 to 243 ps at ``SS_EOL``), and gets a ``BUFx12f`` buffer at the pin once the tree is built. The tree builder balanced the control clock divider as if it were a register and then built the control tree behind it, which clocked the control registers 600 ps after the core registers. The divider is therefore taken off the clock net before the tree is built and fed afterwards from the net of the core tree that brings the control registers level with the core registers, measured at ``SS_EOL``. The divider's gate is an ``ICGx4_ASAP7_75t_L`` in the layout, the same function as the wrapper's ``ICGx1``, because the smaller gate gave the control tree's root a 147 ps edge.
+At the top, each partition's ``core_clk`` pin is a sink of the top's tree and gets a ``BUFx12f`` buffer at the pin once the tree is built. The partition's timing view gives 208.7 ps to its earliest and 260.8 ps to its latest register at the slow corner, and its abstract gives the registers' mean, 247.0 ps (rhs-route-6). A partition whose registers would be early against the top's by more than half a buffer's step (about 21 ps) gets ``BUFx4f`` delay buffers ahead of its pin buffer. The tree builder balanced the control clock divider as if it were a register and then built the control tree behind it, which clocked the control registers 600 ps after the core registers. The divider is therefore taken off the clock net before the tree is built and fed afterwards from the net of the core tree that brings the control registers level with the core registers, measured at ``SS_EOL``. The divider's gate is an ``ICGx4_ASAP7_75t_L`` in the layout, the same function as the wrapper's ``ICGx1``, because the smaller gate gave the control tree's root a 147 ps edge.
 
 Modes
 ~~~~~
@@ -227,7 +227,7 @@ top          M7      0.544 um, pair every 2.7 um    joins the hub and the partit
 top          M8, M9  2.0 um, pair every 6.25 um     mesh under the bumps, one pair on each bump row and column
 ============ ======= ============================== ===========================================
 
-M7 is at most 0.544 um wide and M8 and M9 at most 2 um, and the three have about the same sheet resistance (0.4 ohm a square). The drop is therefore set by how much of each layer the straps cover. With each rail's bumps 50 um apart on the diagonal, an M8 and M9 mesh with a 1.6 um pair every 25 um gave about 6% of drop at the top (run tile-route-1), and the mesh above, which covers two thirds of both layers, gave 1.28% VDD and 1.35% VSS on the same placement together with the dense M5 to M7 straps (run tile-ir-grid). Routed, with the partitions of rhs-route-4, it gave 1.27% VDD and 1.36% VSS against the 1.4% limit (run tile-route-3, sign-off). The hub's M5 and M6 pitch matters under the link SRAMs, which sit near the die's top edge, about 60 um from the nearest VSS bumps.
+M7 is at most 0.544 um wide and M8 and M9 at most 2 um, and the three have about the same sheet resistance (0.4 ohm a square). The drop is therefore set by how much of each layer the straps cover. With each rail's bumps 50 um apart on the diagonal, an M8 and M9 mesh with a 1.6 um pair every 25 um gave about 6% of drop at the top (run tile-route-1), and the mesh above, which covers two thirds of both layers, gave 1.28% VDD and 1.35% VSS on the same placement together with the dense M5 to M7 straps (run tile-ir-grid). Routed, with the partitions of rhs-route-4, it gave 1.27% VDD and 1.36% VSS against the 1.4% limit (run tile-route-3, sign-off), and the same in the closing run (tile-route-5). The hub's M5 and M6 pitch matters under the link SRAMs, which sit near the die's top edge, about 60 um from the nearest VSS bumps.
 
 The static IR-drop limit of 2% of the supply on each rail is shared between the levels: 0.6% in the partition and 1.4% at the top. The SRAM powers used in the analysis are estimates: 2.5 mW for each ``fakeram_256x128`` and 1.5 mW for each ``fakeram_256x64``. At the top, each partition is loaded with the power of its own workload run, SRAMs included.
 
@@ -254,6 +254,8 @@ port budget, streams                       360 ps       outside the tile, of 909
 port budget, AXI4-Lite                     1,000 ps     outside the tile, of 1,818 ps
 SLVT share                                 at most 32%  of the cells of each level
 partition starting utilization             54%
+flow setup margin, top                     20 ps        global-route estimate +0.1 ps, sign-off -9.2 ps
+                                                        on the same paths (tile-route-4)
 ========================================== ============ =============================================
 
 Scan

@@ -176,3 +176,23 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router)
      - ``-``
      - :doc:`tile-eco-1`
+   * - rhs-route-6
+     - dslash_rhs
+     - GDS with the ECO stage, abstract with register means, full ``signoff run`` (SIGNOFF PASS), in a fresh clone
+     - +18.6 (func, SS_EOL)
+     - 0
+     - +5.3 (func, FF)
+     - 0
+     - 0
+     - 4,437 cells and 11,236 SRAM, 54% at the floorplan
+     - :doc:`rhs-route-6`
+   * - tile-route-5
+     - dslash_tile
+     - GDS with the ECO stage and ``make signoff`` from a fresh clone (clocks fail; slack, electrical open)
+     - -26.0 (SS_EOL); -51.7 flat
+     - -422.3
+     - -8.8 (FF); -8.8 flat
+     - 0
+     - 0 (router and deck)
+     - 3,057 of the top's 23,757 cells
+     - :doc:`tile-route-5`

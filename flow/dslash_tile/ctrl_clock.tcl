@@ -146,7 +146,7 @@ puts [format "ctrl clock: %d control registers %.1f ps behind the divider, %d co
 # what it missed.
 # The nets within 30 ps before the target are taken by their driver's distance from the divider, so
 # that the divider's input wire stays short. Chosen by arrival alone, the tree's root net fed it over
-# about 180 um with a 137 ps edge at its clock pin (run tile-route-5).
+# about 210 um with a 137 ps edge at its clock pin (run tile-route-5).
 proc tree_net_before {block target divider} {
     lassign [$divider getLocation] divider_x divider_y
     set candidates {}

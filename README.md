@@ -2,56 +2,56 @@
 
 Mataram-DSLASH is a streaming HISQ staggered Dirac operator tile for a lattice QCD accelerator, in ASAP7 at 1.1 GHz for a seven-year continuous-load grade. It applies the operator to four right-hand sides at once: odd-site color vectors come in on a 128-bit valid/ready stream, fat and long links on a 256-bit credit link, and even-site results leave on a 128-bit stream, one result per right-hand side every 72 cycles. The design has two levels: the partition `dslash_rhs` (eight 256x128 window banks, two multiply-accumulate lanes), hardened once and placed four times, and the top `dslash_tile` (a 256-flit link buffer in four 256x64 SRAMs, vector distribution, result collection, the sweep sequencer and an AXI4-Lite register file).
 
-The design is **not signed off**. The partition passes sign-off: `signoff run` gives SIGNOFF PASS for `dslash_rhs` (run rhs-route-5). The top does not: in the closing run (tile-route-4, `make signoff` in a fresh clone, partition built at commit bef3f23, top at df8d97b, sign-off at a774ac0) it misses setup by 9.2 ps on the vector tag's paths, keeps two data slews at up to 117 ps, and has 84.01% of its non-leaf clock on M6 and M7 against 90%. Flat setup fails on the same tag paths. The misses stand in `signoff/pending`.
+The design is **not signed off**. The partition passes sign-off: `signoff run` gives SIGNOFF PASS for `dslash_rhs` (run rhs-route-6). The top does not. In the latest closing run (tile-route-5, `make signoff` in a fresh clone at commit 6d6ee38) the tree builder moved the control clock divider and left part of the control tree unbuffered, so 37 clock pins miss the clock slew limit, setup misses by 26.0 ps on the vector tag's paths and hold by 8.8 ps on one control-to-core path. Its non-leaf clock has 87.93% of its length on M6 and M7 against 90%. The misses stand in `signoff/pending`. Commit 88155b8 holds the divider through the tree, which removed every control-tree slew miss at the clock-tree stage, and has not been routed yet.
 
 ![dslash_tile after routing: the four partitions in their slots, the hub in the upper middle slot with the link SRAMs along its top edge, and the router's notch at the upper right](doc/pictures/dslash_tile_routed.png)
 
 ## Targets and results
 
-Each figure names the run that made it: partition figures from `signoff run` and the project's scripts on rhs-route-5, top figures on tile-route-4, both in the closing run. The SRAMs have typical views only, so paths through them and power figures are estimates.
+Each figure names the run that made it: partition figures from `signoff run` and the project's scripts on rhs-route-6, top figures on tile-route-5, both in the closing run at commit 6d6ee38. The SRAMs have typical views only, so paths through them and power figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput over two output planes | at most 75.78 cycles a result | 72.03 | bench `+test=workload` in `signoff run`, both levels |
-| Setup at `SS_EOL`, partition | 0 or better | +18.7 ps | rhs-route-5, signoff |
-| Hold at FF, partition | 0 or better | +5.5 ps | rhs-route-5, signoff |
-| Setup at `SS_EOL`, top | 0 or better | -9.2 ps on 22 endpoints, `vec_data[105]` to `u_vector_distribution` | tile-route-4, signoff |
-| Hold at FF, top | 0 or better | +8.6 ps | tile-route-4, signoff |
-| Flat setup across the hierarchy at `SS_EOL` | 0 or better | -35.9 ps on the same paths; +83.8 ps through the partition boundary | tile-route-4, `make flat-timing-slow` |
-| Flat hold across the hierarchy at FF | 0 or better | +5.4 ps; +14.4 ps through the partition boundary | tile-route-4, `make flat-timing-fast` |
-| Clock length above the leaf level on the top two signal layers | at least 90% | 92.81% (M5, M6) partition, 84.01% (M6, M7) top | `make clock-layers`, rhs-route-5 and tile-route-4 |
-| SLVT share of cells | at most 32% per level | 0.42% partition, 2.46% top | `make vt-share`, rhs-route-5 and tile-route-4 |
-| Static IR drop | 0.6% partition, 1.4% top | 0.24% VDD and 0.28% VSS partition; 1.27% VDD and 1.36% VSS top | rhs-route-5 and tile-route-4, signoff |
-| Max transition, data | 110 ps | 96.9 ps partition; 117.1 ps on 2 pins, top | rhs-route-5 and tile-route-4, signoff |
-| Max transition, clock | 60 ps | pass at both levels | rhs-route-5 and tile-route-4, signoff |
-| Partition starting utilization | 54% | 53.47% | rhs-route-5, floorplan |
-| Partition die | 166.08 x 174.96 um, at most 29,060 um2 | 29,057 um2 | rhs-route-5, signoff goals |
-| Top die | at most 193,530 um2 | 190,814 um2 (522.72 x 365.04 um box, notch 172.8 x 144.72 um) | tile-route-4, signoff goals |
-| Partition cells | about 24,000 | 27,809 at synthesis, 24,886 logic cells placed | rhs-route-5, signoff |
-| Top's own cells | about 13,000 | 23,530 placed, about 13,060 of them repair buffers (5,070 slew, 7,440 hold) | tile-route-4 |
-| Cells of both levels | about 109,000 | 109,330 | tile-route-4, signoff levels |
-| DRC, LVS, routing | no marker beyond a stock block's | none at either level | rhs-route-5 and tile-route-4, signoff |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | tile-route-4, signoff mutants |
-| Mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | rhs-route-5, signoff mutants |
+| Setup at `SS_EOL`, partition | 0 or better | +18.6 ps | rhs-route-6, signoff |
+| Hold at FF, partition | 0 or better | +5.3 ps | rhs-route-6, signoff |
+| Setup at `SS_EOL`, top | 0 or better | -26.0 ps on 30 endpoints, `vec_data[105]` to `u_vector_distribution` (-9.2 ps in tile-route-4) | tile-route-5, signoff |
+| Hold at FF, top | 0 or better | -8.8 ps on 4 endpoints, `u_axi_regs/sweep_planes[3]` to `u_sweep_sequencer` | tile-route-5, signoff |
+| Flat setup across the hierarchy at `SS_EOL` | 0 or better | -51.7 ps on the same tag paths; +55.7 ps through the partition boundary | tile-route-5, `make flat-timing-slow` |
+| Flat hold across the hierarchy at FF | 0 or better | -8.8 ps on the same control path; +7.8 ps through the partition boundary | tile-route-5, `make flat-timing-fast` |
+| Clock length above the leaf level on the top two signal layers | at least 90% | 92.81% (M5, M6) partition, 87.93% (M6, M7) top | `make clock-layers`, rhs-route-6 and tile-route-5 |
+| SLVT share of cells | at most 32% per level | 0.46% partition, 4.15% top | `make vt-share`, rhs-route-6 and tile-route-5 |
+| Static IR drop | 0.6% partition, 1.4% top | 0.24% VDD and 0.28% VSS partition; 1.27% VDD and 1.36% VSS top | rhs-route-6 and tile-route-5, signoff |
+| Max transition, data | 110 ps | 96.9 ps partition; 42 pins over at the top, 40 of them control-tree clock pins, up to 349.3 ps | rhs-route-6 and tile-route-5, signoff |
+| Max transition, clock | 60 ps | 29.4 ps partition; 326.7 ps on 37 control-tree pins at the top | rhs-route-6 and tile-route-5, signoff |
+| Partition starting utilization | 54% | 53.47% | rhs-route-6, floorplan |
+| Partition die | 166.08 x 174.96 um, at most 29,060 um2 | 29,057 um2 | rhs-route-6, signoff goals |
+| Top die | at most 193,530 um2 | 190,814 um2 (522.72 x 365.04 um box, notch 172.8 x 144.72 um) | tile-route-5, signoff goals |
+| Partition cells | about 24,000 | 27,809 at synthesis, 24,886 logic cells placed | rhs-route-6, signoff |
+| Top's own cells | about 13,000 | 23,757 placed, 7,350 of them hold buffers added at the clock tree | tile-route-5 |
+| DRC, LVS, routing | no marker beyond a stock block's | none at either level | rhs-route-6 and tile-route-5, signoff |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | tile-route-5, signoff mutants |
+| Mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | rhs-route-6, signoff mutants |
 | Coverage, all runs | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | signoff coverage |
 | Control outputs known after reset | no X | none unknown | `make four-state` in the closing run |
 | Scan shift through every chain | each chain returns its pattern | all 10 chains of both final netlists pass | `make scan-shift-final` in the closing run |
+| Hand-off views read back | each view read back, each broken view refused | pass at both levels | `make handoff` and `make test-handoff` in the closing run |
 
 ## Status
 
-Closed: the specification, interface and review table; the bit-exact model and its precision check; the RTL of both levels; the self-checking bench (twelve runs, coverage and mutants in CI); the end-of-life Liberty set-up; constraints for both modes at both levels; full scan at both levels; inferred clock gates; the partition to SIGNOFF PASS on its frozen outline; the top to GDS with no routing or DRC marker, IR drop within its share and flat hold met; the four-state, scan shift, threshold-share and flat-timing scripts on the final databases.
+Closed: the specification, interface and review table; the bit-exact model and its precision check; the RTL of both levels; the self-checking bench (twelve runs, coverage and mutants in CI); the end-of-life Liberty set-up; constraints for both modes at both levels; full scan at both levels; inferred clock gates; the partition to SIGNOFF PASS on its frozen outline, in two closing runs; the top to GDS with no routing or DRC marker and IR drop within its share; the ECO stage as a fixed stage of `make final-LEVEL`; the hand-off views of both levels with their read-backs; the four-state, scan shift, threshold-share and pin-table scripts on the final databases.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's setup on the vector tag (`vec_data[105]` and neighbours) into the vector distribution's counters, -9.2 ps at sign-off and -35.9 ps flat. The counters are clocked 82 ps before the port registers' mean that the budget counts from.
-- Two data slews at the top, up to 117.1 ps, on long horizontal nets above the lower partitions. The ECO stage removes them on a copy (tile-eco-1); a closing run with it is still to come.
-- The top's clock-layer share, 84.01% against 90%. The global router routes trunk nets that drive clock gates in the signal range, and one gated tree's root net runs wholly below M6 for a reason not yet found.
-- The ECO stage (`make eco-LEVEL`), which `make final-LEVEL` now always runs, repairs slews on extracted parasitics, legalizes only the new cells and routes only the nets that it changed, with the few neighbours that the router takes up. It keeps the routed database when nothing needs repair. The closing run (tile-route-4) was built before it and did not use it. On a copy of that run's routed top it added 31 buffers, routed the 65 changed nets to no violation in 28 minutes and brought the two slews to 103.8 ps at worst (run tile-eco-1). It has no setup repair, so the top's setup miss stays until its cause is fixed.
-- The top's hold repair adds about 7,440 buffers, mostly on the scan paths and the 256 link inputs, and slew repair about 5,070, so the top has 23,530 cells against a plan of about 13,000.
+- The top's control clock tree (clock slew and data slew rows). In tile-route-5 the tree builder moved the divider out of the hub and gave it a copy, which left 37 control-tree clock pins at up to 326.7 ps. The fix in commit 88155b8 holds the divider in place through the tree; at the clock-tree stage on that run's placement it left no control-tree pin over 110 ps. It has not been routed.
+- The top's setup on the vector tag (`vec_data[105]` and neighbours) into the vector distribution's counters, -26.0 ps at sign-off and -51.7 ps flat in tile-route-5 (-9.2 and -35.9 ps in tile-route-4). The flow's timing repair loads both corners together, reads the control clock's paths up to 158 ps worse than the slow corner alone, and spends its effort there. The ECO's setup repair leaves those paths out from commit 88155b8.
+- The top's hold, -8.8 ps at FF on four control-to-core paths into the sweep sequencer, which the flow covers only by a minimum delay without clock latency.
+- The top's clock-layer share, 87.93% against 90% with the trunk guides lifted to M6 and M7 (84.01% without). The detailed router still leaves about 520 um of trunk length on M2 to M5.
+- The top's hold repair adds 7,350 buffers at the clock tree (5,162 in tile-route-4) for about the same 2,700 endpoints; the cause of the rise is not found. The flow's hold margins (AXI inputs -70 ps, stream inputs -35 ps) are still in place.
 
 RTL freeze is declared at commit d9b68a0, the last change to `rtl/`. It guards the partition's assertions until a reset has been seen, because a gate-level run starts its registers at random, and leaves the synthesized logic as it was at commit 48da82c. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
 
-Known weaknesses: ten mutants survive, each with a reason from the RTL that no test at the tile's ports can see it (doc/verification.rst lists them), which is an argument and not a proof. The bench's release and restart checks pin hub latencies (20 and 121 cycles), which the interface page states under Run and throughput. The bench measures throughput from the first result word less `RESULT_LATENCY`, so the window is a few cycles short of the interface's definition (about 0.01 cycles a result). The top's clock follow-up balances each partition against the top's registers from the middle of the two insertion figures of the partition's Liberty view (234.6 ps), while the partition's registers sit at a mean of 259.9 ps, so the partitions are about 25 ps later than intended. The top's flow mode still repairs hold with margins that stand for the shift mode and for flat timing (AXI inputs -70 ps, stream inputs -35 ps, core to control 110 ps without clock latency); they are flow settings, not sign-off exceptions, and their reasons are in the constraints. Flat hold is only 5.4 ps above zero and the partition's hold at FF only 5.5 ps.
+Known weaknesses: ten mutants survive, each with a reason from the RTL that no test at the tile's ports can see it (the Verification page lists them), which is an argument and not a proof. The bench's release and restart checks pin hub latencies (20 and 121 cycles), which the interface page states under Run and throughput. The bench measures throughput from the first result word less `RESULT_LATENCY`, so the window is a few cycles short of the interface's definition (about 0.01 cycles a result). The top's clock follow-up balances each partition against the registers' mean that the partition's abstract writes; with one delay buffer a step of about 21 ps, the partitions came out 6 to 30 ps after the top's registers in tile-route-5's estimate. The top's flow mode repairs hold with margins that stand for the shift mode and for flat timing (AXI inputs -70 ps, stream inputs -35 ps, core to control 110 ps without clock latency); they are flow settings, not sign-off exceptions, and their reasons are in the constraints. The partition's hold at FF is only 5.3 ps above zero.
 
 ## Using it
 

@@ -31,7 +31,7 @@ flat setup, SS_EOL                          -35.9 ps               -51.7 ps
 clock length on M6 and M7 above the leaves  84.01% of 4,399 um     87.93% of 4,324 um
 SLVT share                                  2.46%                  4.15%
 placed cells of the top                     23,530                 23,757
-hold buffers at the clock tree stage        5,162                  7,350
+hold buffers in the clock-tree database    7,282                  7,350
 power, workload                             247.1 mW               247.1 mW
 four-state, scan shift on final netlists    pass                   pass
 hand-off views read back                    pass                   pass
@@ -63,7 +63,7 @@ The flow's timing repair loads the slow and the fast corner together, and OpenST
 
 The hold miss is a path from the control register file to the sweep sequencer (``u_axi_regs/sweep_planes[3]`` to ``u_sweep_sequencer/planes[3]``, -8.8 ps at FF), where the control registers are clocked later than the core registers that take them. The flow times that hold only as a minimum delay without clock latency, because of the same two-corner latency.
 
-The partitions' balance came out 6 to 30 ps late against the top's registers in the flow's estimate (``u_rhs0`` and ``u_rhs3`` at 676 ps against 646 ps), partly because the divider on the tree's root net slowed the whole core tree. The hold buffers at the clock tree rose from 5,162 to 7,350 for about the same 2,700 endpoints; the cause is not found.
+The partitions' balance came out 6 to 30 ps late against the top's registers in the flow's estimate (``u_rhs0`` and ``u_rhs3`` at 676 ps against 646 ps), partly because the divider on the tree's root net slowed the whole core tree. The clock-tree database holds 7,350 hold buffers, counted by ``scripts/report/repair_buffers.tcl``, against 7,282 in tile-route-4's. The record of tile-route-4 gave 5,162 for its clock tree stage, which its clock-tree database does not bear out, so the hold repair has not grown.
 
 Clock layers
 ------------
@@ -94,7 +94,7 @@ On a copy of this run's placed database, ``flow/dslash_tile/ctrl_clock.tcl`` was
 - The divider is fed from the nearest tree net among those within 30 ps before its target arrival, which put the control registers 14 ps before the core registers (612.9 and 626.8 ps).
 - A copy that still appears is replaced by a buffer in its place, and a clock gate that drives more than eight registers directly gets a buffer. With the divider not held, these two steps brought the copy's loads to 95 ps at the gate's clock pin, against 247.7 ps in this run.
 
-Held, no clock pin of the control tree is over 110 ps at the clock-tree stage (the divider's clock pin at 29 ps, the gate's at 26 ps), the AXI paths have +18.7 ps, and the vector tag's paths are at -17.9 ps before the repairs at global route. The hold buffers at the tree are 7,295, so the rise from tile-route-4 has another cause. The ECO's setup repair now leaves out paths into ``ctrl_clk``. None of this has been routed.
+Held, the core tree's registers sit at 627.2 ps and the partitions' at 616.5 to 646.8 ps, no clock pin of the control tree is over 110 ps at the clock-tree stage (the divider's clock pin at 29 ps, the gate's at 26 ps), the AXI paths have +18.7 ps, and the vector tag's paths are at -17.9 ps before the repairs at global route. The hold buffers at the tree are 7,295. The ECO's setup repair now leaves out paths into ``ctrl_clk``. None of this has been routed.
 
 Not run: flat timing at the fast corner inside ``make signoff`` (it stops at the first failing target); the removal of the flow's hold margins.
 

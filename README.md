@@ -47,7 +47,7 @@ Open, each with its figure in `signoff/pending`:
 - The top's setup on the vector tag (`vec_data[105]` and neighbours) into the vector distribution's counters, -26.0 ps at sign-off and -51.7 ps flat in tile-route-5 (-9.2 and -35.9 ps in tile-route-4). The flow's timing repair loads both corners together, reads the control clock's paths up to 158 ps worse than the slow corner alone, and spends its effort there. The ECO's setup repair leaves those paths out from commit 88155b8.
 - The top's hold, -8.8 ps at FF on four control-to-core paths into the sweep sequencer, which the flow covers only by a minimum delay without clock latency.
 - The top's clock-layer share, 87.93% against 90% with the trunk guides lifted to M6 and M7 (84.01% without). The detailed router still leaves about 520 um of trunk length on M2 to M5.
-- The top's hold repair adds 7,350 buffers at the clock tree (5,162 in tile-route-4) for about the same 2,700 endpoints; the cause of the rise is not found. The flow's hold margins (AXI inputs -70 ps, stream inputs -35 ps) are still in place.
+- The top's hold repair adds 7,350 buffers at the clock tree (7,282 in tile-route-4's clock-tree database), mostly on the scan paths and the 256 link inputs. The flow's hold margins (AXI inputs -70 ps, stream inputs -35 ps) are still in place; their removal has not been tried.
 
 RTL freeze is declared at commit d9b68a0, the last change to `rtl/`. It guards the partition's assertions until a reset has been seen, because a gate-level run starts its registers at random, and leaves the synthesized logic as it was at commit 48da82c. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
 

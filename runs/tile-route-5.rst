@@ -94,7 +94,7 @@ On a copy of this run's placed database, ``flow/dslash_tile/ctrl_clock.tcl`` was
 - The divider is fed from the nearest tree net among those within 30 ps before its target arrival, which put the control registers 14 ps before the core registers (612.9 and 626.8 ps).
 - A copy that still appears is replaced by a buffer in its place, and a clock gate that drives more than eight registers directly gets a buffer. With the divider not held, these two steps brought the copy's loads to 95 ps at the gate's clock pin, against 247.7 ps in this run.
 
-Held, the core tree's registers sit at 627.2 ps and the partitions' at 616.5 to 646.8 ps, no clock pin of the control tree is over 110 ps at the clock-tree stage (the divider's clock pin at 29 ps, the gate's at 26 ps), the AXI paths have +18.7 ps, and the vector tag's paths are at -17.9 ps before the repairs at global route. The hold buffers at the tree are 7,295. The ECO's setup repair now leaves out paths into ``ctrl_clk``. None of this has been routed.
+Held, the core tree's registers sit at 627.2 ps and the partitions' at 616.5 to 646.8 ps, no clock pin of the control tree is over 110 ps at the clock-tree stage (the divider's clock pin at 29 ps, the gate's at 26 ps), the AXI paths have +18.7 ps, and the vector tag's paths are at -17.9 ps before the repairs at global route. The hold buffers at the tree are 7,295. Taken on to global route (6 threads), the slew repair left 2 data pins over the limit, against 42 pins in this run, and the trunk guide lift moved 433.2 um of 28 trunk nets. With the slow corner alone on the global-route database, the AXI paths have +24.6 ps and the vector tag's paths -65.8 ps (-92.6 ps in this run). The flow's repair at global route again stopped on the control-clock paths, which it reads at -97.6 ps with both corners loaded. The ECO's setup repair now leaves out paths into ``ctrl_clk``; the flow's repairs at the clock tree and at global route do not yet. None of this has been routed.
 
 Not run: flat timing at the fast corner inside ``make signoff`` (it stops at the first failing target); the removal of the flow's hold margins.
 

@@ -44,7 +44,7 @@ Closed: the specification, interface and review table; the bit-exact model and i
 Open, each with its figure in `signoff/pending`:
 
 - The top's control clock tree (clock slew and data slew rows). In tile-route-5 the tree builder moved the divider out of the hub and gave it a copy, which left 37 control-tree clock pins at up to 326.7 ps. The fix in commit 88155b8 holds the divider in place through the tree; at the clock-tree stage on that run's placement it left no control-tree pin over 110 ps. It has not been routed.
-- The top's setup on the vector tag (`vec_data[105]` and neighbours) into the vector distribution's counters, -26.0 ps at sign-off and -51.7 ps flat in tile-route-5 (-9.2 and -35.9 ps in tile-route-4). The flow's timing repair loads both corners together, reads the control clock's paths up to 158 ps worse than the slow corner alone, and spends its effort there. The ECO's setup repair leaves those paths out from commit 88155b8.
+- The top's setup on the vector tag (`vec_data[105]` and neighbours) into the vector distribution's counters, -26.0 ps at sign-off and -51.7 ps flat in tile-route-5 (-9.2 and -35.9 ps in tile-route-4). The flow's timing repair loads both corners together, reads the control clock's paths up to 158 ps worse than the slow corner alone, and spends its effort there. The ECO's setup repair leaves those paths out from commit 88155b8, and with the divider held the tag paths read -65.8 ps at global route at the slow corner alone (tile-route-5's follow-up), so they need a fix of their own.
 - The top's hold, -8.8 ps at FF on four control-to-core paths into the sweep sequencer, which the flow covers only by a minimum delay without clock latency.
 - The top's clock-layer share, 87.93% against 90% with the trunk guides lifted to M6 and M7 (84.01% without). The detailed router still leaves about 520 um of trunk length on M2 to M5.
 - The top's hold repair adds 7,350 buffers at the clock tree (7,282 in tile-route-4's clock-tree database), mostly on the scan paths and the 256 link inputs. The flow's hold margins (AXI inputs -70 ps, stream inputs -35 ps) are still in place; their removal has not been tried.

@@ -151,7 +151,7 @@ $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.inputs
 	cp $$< $$@
 
 $(BUILD)/$(1)/grt.inputs: FORCE $(BUILD)/$(1)/cts.done
-	$$(call record_inputs,$(BUILD)/$(1)/cts.done flow/common/fastroute.tcl flow/common/grt_slew.tcl $(sort $(wildcard flow/$(1)/grt*.tcl)),)
+	$$(call record_inputs,$(BUILD)/$(1)/cts.done flow/common/fastroute.tcl flow/common/grt_slew.tcl $(sort $(wildcard flow/$(1)/grt*.tcl)) $(if $(wildcard flow/$(1)/grt_after.tcl),flow/common/guides.tcl),)
 
 $(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/grt.inputs
 	@echo "grt-$(1): started $$$$(date +%T)"

@@ -117,7 +117,7 @@ unset_case_analysis [get_ports scan_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_mode]
 
-# Useful skew for the vector tag's counters
+# Useful skew for the vector tag's counters and completed flags
 # The vector tag's paths run from vec_data into the site and plane counters of u_vector_distribution.
 # Their budget counts from the registers' mean arrival, and the counters sat on an early branch of the
 # tree: at sign-off the reference arrived at 609.4 ps and the counters at 515.5 ps (run
@@ -126,9 +126,14 @@ set_case_analysis 0 [get_ports scan_mode]
 # 36 ps at the slow corner, move them toward that mean; the port-register skew limit is 45.45 ps, and
 # the counters sat 26 ps below the port registers' mean in that trial. The repair below then sees
 # the paths that start at the counters and the hold from vec_data into them.
+# The four completed flags take the same step. They load from vec_data, vec_valid and the site
+# counters, and in tile-eco-2 they were the flat timing's worst endpoints: clocked at 515.5 ps
+# against a reference register at 611.5 ps, -6.0 ps flat and +10.1 ps at the top's sign-off, while
+# every path that starts at them had 561 ps or more (an OpenSTA run at SS_EOL on that run's routed
+# database).
 set skew_pins [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^u_vector_distribution/(site|plane)\\?\[} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    if {![regexp {^u_vector_distribution/(site|plane|completed)\\?\[} [$inst getName]] || ![[$inst getMaster] isSequential]} {
         continue
     }
     set clock_pin [$inst findITerm CLK]
@@ -138,7 +143,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict lappend skew_pins [[$clock_pin getNet] getName] $clock_pin
 }
 if {![dict size $skew_pins]} {
-    utl::error FLW 69 "useful skew: no site or plane counter in u_vector_distribution"
+    utl::error FLW 69 "useful skew: no site or plane counter or completed flag in u_vector_distribution"
 }
 set skew_count 0
 dict for {net iterms} $skew_pins {

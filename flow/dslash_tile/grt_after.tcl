@@ -54,7 +54,7 @@ if {[$clock_guides_across getDirection] ne "HORIZONTAL" || [$clock_guides_up get
 }
 set clock_guides_low_level [$clock_guides_across getRoutingLevel]
 
-# lift_guide: move a guide segment to the layer of its direction, with via stacks at its ends
+# lift_guide and widen_guide
 source $::env(PROJECT_ROOT)/flow/common/guides.tcl
 
 set trunk_nets 0
@@ -90,6 +90,35 @@ if {$trunk_nets == 0} {
 puts [format "clock guides: %d of %d trunk nets had %d guide segments below %s over %.1f um, lifted to %s and %s" \
     $lifted_nets $trunk_nets $lifted_segments [$clock_guides_across getName] [ord::dbu_to_microns $lifted_length] \
     [$clock_guides_across getName] [$clock_guides_up getName]]
+
+# Widen the trunk nets' guides on the clock layers
+# The M7 straps (two of 0.544 um in each 2.7 um) leave about half of its tracks free, so a guide one routing
+# cell wide may hold no free M7 track. In tile-eco-2 the trunk length below M6 lay mostly in vertical
+# M5 and M3 runs under such guides (44 um on clknet_3_3__leaf_core_clk_regs alone, whose M7 guides
+# had one free track), while the guides with nine free tracks were routed on M7. Each trunk guide on
+# M6 or M7 that spans more than one cell is widened by one cell on each side, which always holds
+# free tracks, and its end cells on the layer below as well, for the jog to them.
+set widened_segments 0
+set widened_length 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || ![clock_guides_is_trunk $net]} {
+        continue
+    }
+    foreach guide [$net getGuides] {
+        set layer [$guide getLayer]
+        if {[$layer getRoutingLevel] < $clock_guides_low_level || [$guide getViaLayer] ne $layer} {
+            continue
+        }
+        set box [$guide getBox]
+        if {max([$box dx], [$box dy]) <= min([$box dx], [$box dy])} {
+            continue
+        }
+        incr widened_length [widen_guide $net $guide]
+        incr widened_segments
+    }
+}
+puts [format "clock guides: %d trunk guide segments on %s and %s over %.1f um widened by a cell on each side" \
+    $widened_segments [$clock_guides_across getName] [$clock_guides_up getName] [ord::dbu_to_microns $widened_length]]
 
 # Lift long data routes off M2 and M3
 # A scan input and scan_en run 171 um on M2 through the 2.2 um between the die's south edge and

@@ -1,150 +1,196 @@
 Integration notes
 =================
 
-These notes are for the team that places the tile beside its router 48 times and feeds it clock, reset and power. The formats, rules and registers are in the Interface page, and the units, sizes and floorplan in the Specification. Every figure here comes from the closing run at commit 6d6ee38 (rhs-route-6 and tile-route-5), as its sign-off reports give it. The top of that run is not signed off, and the known weaknesses below say where it falls short.
+The tile ``dslash_tile`` is an L-shaped block that you place 48 times on the chip, each time with its notch around one router. It contains four copies of the partition ``dslash_rhs`` and the hub between them, and it takes clock, resets, scan and power from you. The formats, rules and registers are in the Interface page, and the units, floorplan and derivations in the Specification. Each figure below names the run that measured it. Partition figures come from rhs-route-6, and top figures from tile-eco-2, the slow-corner ECO on the routed top of tile-route-6, with rhs-route-6's partition inside it.
+
+The design is not signed off. ``signoff run`` gives SIGNOFF PASS at both levels in these runs, but two of the project's own scripts still fail at the top, the clock-layer share and flat setup across the hierarchy (see Known weaknesses).
 
 Outline and pins
 ----------------
 
-The tile is an L-shaped block in a box of 522.72 x 365.04 um. The router takes the northeast notch of 172.8 x 144.72 um (25,008 um2 of the box's 190,814 um2), so the L covers 165,806 um2. The four partitions fill the lower row and the upper left slot, the hub the upper middle slot, and the channels between them are 10 um wide. You place the tile with its notch against the router and abut the router's edges to the notch's west and south edges.
+=============================== ======================================== ============
+Item                            As built                                 Run
+=============================== ======================================== ============
+bounding box                    522.72 x 365.04 um (190,814 um2)         tile-eco-2
+core                            518.4 x 360.72 um, 2.16 um margin        tile-eco-2
+notch                           172.8 x 144.72 um (25,008 um2)           tile-eco-2
+notch corner                    (349.92, 220.32) um                      tile-eco-2
+area of the L                   165,806 um2                              tile-eco-2
+partition outline               166.08 x 174.96 um (29,057 um2)          rhs-route-6
+channels between partitions     10 um                                    tile-eco-2
+=============================== ======================================== ============
 
-The link (``lnk_``) and vector (``vec_``) inputs are on the notch's west edge, on M4, and the results (``res_``) and credits (``crd_``) on the notch's south edge, on M5, in the order of the table below. The AXI4-Lite port, ``core_clk``, both resets, the scan signals and ``ctrl_phase`` are on the south edge, on M5, at the mouths of the two vertical channels. Each span runs from the lowest bit to the highest, in um from the box's lower left corner.
+Coordinates are counted from the lower left corner of the box. You place the tile with the router in the notch, abutting the notch's west edge (x = 349.92 um) and south edge (y = 220.32 um). The four partitions fill the lower row and the upper left slot, and the hub fills the upper middle slot and the 43.2 um strip between the lower right partition and the notch.
+
+The link (``lnk_``) and vector (``vec_``) ports are on the notch's west edge, on M4, and the credits (``crd_``) and results (``res_``) on the notch's south edge, on M5. Both rows of pins have a pitch of 0.192 um and start 4 um from the notch's corner, in the order of the table below, which is the router's pin order. The AXI4-Lite port is on the south edge at the mouth of the left vertical channel, and ``core_clk``, both resets, ``ctrl_phase`` and the scan ports at the mouth of the right one, all on M5 at a pitch of 0.096 um. Each row of the table runs from the lowest bit to the highest, and the rows of an edge are in order along it. The table was read from tile-eco-2's final database.
 
 .. include:: pin_table.rst
 
-The tile uses M1 to M7 for signals and for its own straps. M8 and M9 carry its power mesh only. The hand-off LEF's obstructions cover the L and leave the notch free on every layer, so the router's own cells and wires may use it.
+The tile uses M1 to M7 for signals and its own straps, and M8 and M9 for its power mesh only. The hand-off LEF leaves the notch free on every layer, so the router's cells and wires may use it.
 
 Clock
 -----
 
-You supply ``core_clk`` at 1.1 GHz (909 ps), or at up to 100 MHz for scan shift. The tile makes ``ctrl_clk`` itself, by a clock gate that passes every second edge, and tells you its edges on ``ctrl_phase``, which is timed on ``core_clk``. Your AXI4-Lite master must use the same edges: clock it from ``core_clk`` and act only on cycles that ``ctrl_phase`` marks, or derive its clock from ``core_clk`` with ``ctrl_phase`` as the enable.
+You supply ``core_clk`` at 1.1 GHz (909 ps), or at up to 100 MHz for scan shift. The tile makes ``ctrl_clk`` itself with a clock gate that passes every second edge, and marks those edges on ``ctrl_phase``, which is timed on ``core_clk``. Your AXI4-Lite master must use the same edges. Clock it from ``core_clk`` and act only in cycles that ``ctrl_phase`` marks, or derive its clock from ``core_clk`` with ``ctrl_phase`` as the enable.
 
-The tile's port registers take the clock at these mean insertion delays behind the ``core_clk`` port, which is the figure that you balance the router's clock against:
+The port budgets count from the mean clock arrival at the tile's port registers, so that mean is the insertion that your clock tree must balance the router's registers against. Sign-off measured it behind the ``core_clk`` port of tile-eco-2.
 
-============ ================= ================= =========================
-Corner       core_clk          ctrl_clk          spread, core and control
-============ ================= ================= =========================
-``SS_EOL``   570.2 ps          487.6 ps          27.5 ps, 68.5 ps
-TT           397.8 ps          350.2 ps          17.7 ps, 50.9 ps
-FF           321.9 ps          290.3 ps          16.3 ps, 45.9 ps
-============ ================= ================= =========================
+============ ============== ============== ====================== ===================================
+Corner       core_clk mean  ctrl_clk mean  spread, core / control Liberty clock tree path, min / max
+============ ============== ============== ====================== ===================================
+``SS_EOL``   557.3 ps       555.4 ps       37.1 / 64.5 ps         493.5 / 611.6 ps
+TT           389.2 ps       387.7 ps       27.3 / 48.3 ps         346.5 / 431.9 ps
+FF           314.8 ps       313.1 ps       22.7 / 41.3 ps         280.7 / 352.0 ps
+============ ============== ============== ====================== ===================================
 
-The spread is the largest distance of a port register from its clock's mean, against 45 ps for ``core_clk`` and 91 ps for ``ctrl_clk``. The control figures come from the closing run's control tree, whose first wires are too long (see the known weaknesses), so they will move.
+The spread is the largest distance of a port register from its clock's mean, against a limit of 45.45 ps for ``core_clk`` and 90.9 ps for ``ctrl_clk`` (5% of each period). The last column is the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the hand-off Liberty views. If you time the tile from those views, their arcs already hold the insertion.
 
 Port budgets
 ------------
 
-The budgets below are the time that the path outside the tile may take, counted from the mean clock arrival at the tile's port registers in the table above, and include your clock skew to those registers.
+A budget is the time that the path outside the tile may take, counted from the mean clock arrival in the table above. It includes your clock skew to the router's registers.
 
-========================================================= =============== =========================
-Ports                                                     Outside         Clock
-========================================================= =============== =========================
-``lnk_``, ``vec_``, ``res_``, ``crd_``, ``ctrl_phase``    360 ps (max)    ``core_clk``, 909 ps
-``axi_``                                                  1,000 ps (max)  control edges, 1,818 ps
-every input                                               0 ps (min)
-========================================================= =============== =========================
+.. list-table::
+   :header-rows: 1
 
-Inside the tile, the closing run misses the budget of the vector tag's inputs (``vec_data[105]`` and its neighbours) by 26.0 ps at ``SS_EOL``. The hand-off's timing reports give the worst paths of every port group.
+   * - Ports
+     - Input, max
+     - Output, max
+     - Clock
+   * - ``lnk_``, ``vec_valid``, ``vec_data``, ``res_ready``
+     - 360 ps
+     -
+     - ``core_clk``, 909 ps
+   * - ``crd_``, ``vec_ready``, ``res_valid``, ``res_data``, ``ctrl_phase``
+     -
+     - 360 ps
+     - ``core_clk``
+   * - ``axi_``
+     - 1,000 ps
+     - 1,000 ps
+     - control edges, 1,818 ps
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 360 ps
+     - 360 ps
+     - ``core_clk``, 10 ns in shift
+   * - ``core_rst_n``, ``ctrl_rst_n``
+     - 360 ps
+     -
+     - ``core_clk`` at the pin
 
-Power
------
+Every minimum input and output delay is 0 ps. The reset budget counts from the clock edge at the ``core_clk`` pin, and the path from a reset pin to its synchronizer's first stage is held within one core period, with no hold requirement. In func mode ``scan_en`` and ``scan_mode`` are held at 0 and ``scan_in`` and ``scan_out`` are not timed, so the scan budgets apply in shift mode. Inside the tile, tile-eco-2 meets every budget at sign-off, with +10.1 ps on the worst path (``vec_data[105]`` to ``u_vector_distribution/completed[0]``) at ``SS_EOL``. The hand-off's timing reports give the worst paths of every corner and mode.
 
-The tile's power in the sign-off workload (two output planes at full rate) is 247.1 mW at ``SS_EOL``, of which 240.9 mW is in the four partitions and the link SRAMs (55.6 mW for each partition in its own workload run). The SRAM figures are estimates, because the kit gives the SRAMs no power model: 2.5 mW for each of the partitions' 32 ``fakeram_256x128`` and 1.5 mW for each of the top's four ``fakeram_256x64``.
+Power and IR drop
+-----------------
 
-The static IR-drop budget is 2% of the supply on each rail, split into 0.6% inside a partition and 1.4% at the top with the four partitions loaded at their supply pins. The closing run gives:
+The tile draws 247.2 mW at ``SS_EOL`` in the sign-off workload (two output planes at full rate, 47.8 us), which is 392 mA at 0.63 V (tile-eco-2). Of this, 240.9 mW is in the four partitions, at 55.6 mW each from their own workload run (rhs-route-6), and in the four link SRAMs, and 6.3 mW in the top's own cells. The SRAM figures are estimates, because the kit gives the SRAMs no power model. Sign-off takes 2.5 mW for each of the partitions' 32 ``fakeram_256x128`` and 1.5 mW for each of the top's four ``fakeram_256x64``.
 
-============ =================== =================== =============
-Level        VDD                 VSS                 Budget
-============ =================== =================== =============
-partition    0.24%               0.28%               0.6%
-top          1.27%               1.36%               1.4%
-============ =================== =================== =============
+The static IR-drop limit is 2% of the supply on each rail. It is split between the levels, because their drops add. A partition may lose 0.6%, fed at its M6 supply pins, and the top 1.4%, fed at the bumps with each partition loaded at its pins.
+
+============ ============================ ============================ ======== =============
+Level        VDD                          VSS                          Limit    Run
+============ ============================ ============================ ======== =============
+partition    0.24% (1.54 mV)              0.28% (1.74 mV)              0.6%     rhs-route-6
+top          1.27% (8.01 mV), in u_rhs1   1.36% (8.55 mV), in u_rhs2   1.4%     tile-eco-2
+together     1.52%                        1.63%                        2%
+============ ============================ ============================ ======== =============
 
 Bumps
 -----
 
-The tile is fed from VDD and VSS bumps on a 50 um grid. The bump in column i and row j, counted from 0 at the box's lower left corner, is centered at (25 + 50i, 25 + 50j) um. It is VDD when i + j is even and VSS when it is odd, and the bumps that fall in the notch are left out, which leaves 61 bumps (31 VDD and 30 VSS). Each bump lands on an M9 pad of 16 um square, and the drop above was taken with each rail fed at the M9 strap points under its pads. ``make bump-sources`` writes that list of points, and ``make check-bump-sources`` compares it with the grid of the final database.
+The tile is fed from VDD and VSS bumps on a 50 um grid. The bump in column i and row j, counted from 0 at the lower left corner of the box, is centered at (25 + 50i, 25 + 50j) um. It is VDD when i + j is even and VSS when it is odd. The nine grid points in the notch have no bump, which leaves 61 bumps, 31 VDD and 30 VSS, at about 12.7 mA each in the workload above. Each bump lands on an M9 pad 16 um square. The IR drop above was taken with each rail fed at five points along each of its M9 straps under each pad, 465 points for VDD and 450 for VSS (tile-eco-2).
+
+========== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+y (um)     25    75    125   175   225   275   325   375   425   475
+========== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+325        VDD   VSS   VDD   VSS   VDD   VSS   VDD   notch notch notch
+275        VSS   VDD   VSS   VDD   VSS   VDD   VSS   notch notch notch
+225        VDD   VSS   VDD   VSS   VDD   VSS   VDD   notch notch notch
+175        VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD
+125        VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS
+75         VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD
+25         VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS
+========== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The columns give x in um. ``make bump-sources`` writes the feed points from the top's floorplan database, and ``make check-bump-sources`` fails if the committed list no longer matches the grid.
 
 Reset sequence
 --------------
 
-Hold ``core_rst_n`` and ``ctrl_rst_n`` low for at least four ``core_clk`` cycles with the clock running. After release:
+Both resets are active low, asserted and released through two-stage synchronizers on ``core_clk``. The Interface page, section Resets, gives what each one clears.
 
-1. ``crd_link_up`` stays low for 1,024 cycles. In that time the router must drain its vector and link queues into the tile, which discards them, and clear its credit count.
-2. When ``crd_link_up`` rises, the tile returns 256 credits, one per cycle.
-3. Software writes ``SWEEP_PLANES`` and ``SWEEP_COUNT`` and then START. The router then sends the sweep's vectors and links from their first words.
+================ ===============================
+Reset            Minimum low time
+================ ===============================
+``core_rst_n``   4 ``core_clk`` cycles
+``ctrl_rst_n``   4 ``core_clk`` cycles
+================ ===============================
 
-A core reset alone keeps the register file, and a control reset alone keeps a run going. Either one in mid-traffic needs the same restart of the streams at a sweep start, if it touched the core.
+``core_clk`` must run while a reset is low. The control domain stays in reset until two control edges have passed after its synchronizer releases, even when a core reset has stopped ``ctrl_clk``.
 
-Router rules
-------------
+After a core reset, with or without the control reset:
+
+1. ``crd_link_up`` stays low for 1,024 cycles after the tile leaves reset. In that time the router must clear its credit count and drain its vector and link queues into the tile, which discards them.
+2. When ``crd_link_up`` rises, the tile returns its 256 credits, one per cycle.
+3. Software writes ``SWEEP_PLANES`` and ``SWEEP_COUNT`` if they must change, and then START. The router then sends the sweep's vectors and links from their first words.
+
+A control reset alone keeps a run going with the values copied at its START, and clears the register file. A core reset alone keeps the register file and ends the run, so the streams restart at a sweep start.
+
+Router rules and throughput
+---------------------------
 
 - Send a link flit only while you hold a credit, and at most three flits in any four cycles.
 - Send every word of plane p, for all four right-hand sides, before any word of plane p + 1.
-- Keep ``res_ready`` low as long as you need. The tile stops issuing sites and loses no result.
+- Hold ``res_ready`` low as long as you need. The tile stops starting sites and loses no result.
 
-With these rules, a vector source that sends a word per cycle when allowed, a link source at the rate rule with a 900-cycle round trip and ``res_ready`` held at 1, the tile gives one result per right-hand side every 72.03 cycles over two output planes, against the 75.78 cycles that the Interface page allows (sign-off's workload run, closing run).
-
-Known weaknesses
-----------------
-
-- The top is not signed off. In the closing run the tree builder moved the control clock divider out of the hub, and 37 clock pins of the control tree reach 326.7 ps at TT against 60 ps. Setup misses by 26.0 ps on the vector tag's inputs, hold misses by 8.8 ps at FF on four paths from the register file into the sweep sequencer, and flat timing across both levels misses by 51.7 ps (setup) and 8.8 ps (hold) on the same paths.
-- The top's non-leaf clock has 87.93% of its length on M6 and M7, against the 90% that the Specification asks for.
-- The partition's hold margin at FF is 5.3 ps, and flat timing loses 4 to 6 ps of hold inside a block.
-- The SRAMs have typical timing views and no power model, so their paths carry a 10% derate and their power is an estimate.
-- The hand-off LEF's SIZE is the L's bounding box, so a placer that checks overlaps by SIZE alone reports the router as overlapping the tile.
-- Ten mutants survive in the testbench, each with a written reason from the RTL in the Verification page.
+With a vector source that sends a word per cycle when allowed, a link source at the rate rule with a 900-cycle round trip and ``res_ready`` held at 1, the tile gives one result per right-hand side every 72.03 cycles over two output planes, against the limit of 75.78 cycles (the workload run of ``signoff run`` at both levels, rhs-route-6 and tile-eco-2).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff`` from the final databases, copies the reports of each level's closing ``signoff run`` beside them, reads the views back and lists every file in ``manifest.csv``. It never starts the flow, so you run it after ``make final-dslash_tile`` and the two sign-off runs, as ``make signoff`` does. A missing database, view or report fails it.
+``make handoff`` writes the views of both levels into ``build/handoff`` from the final databases, copies the reports of each level's closing ``signoff run`` beside them, reads every view back and lists each file in ``manifest.csv``. It never starts the flow, so you run it after ``make final-dslash_tile`` and both sign-off runs, as ``make signoff`` does. A missing database, view or report fails it, and ``make test-handoff`` shows each read-back failing on a broken view. The hand-off of tile-eco-2 was written at commit d02f4c3, with no local changes. Its copy of the top's ``report.json`` is that of the first sign-off run, which failed only the check that compares the figures with the run table. The run repeated with ``--record`` on the same databases gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Content
-   * - ``LEVEL/LEVEL.gds``
-     - Layout. The top's GDS contains the partition's layout, and the SRAMs appear as empty cells, because the kit ships only their abstracts.
+     - Use
    * - ``LEVEL/LEVEL.lef``
-     - Abstract
+     - Abstract, for floorplanning and routing the chip
    * - ``LEVEL/LEVEL_SS_EOL.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing model at each corner
+     - Timing model at each corner, for chip timing with the tile as a block
+   * - ``LEVEL/LEVEL.gds``
+     - Layout, for the chip's GDS merge. The SRAMs are empty cells, because the kit ships only their abstracts.
    * - ``LEVEL/LEVEL.v``
-     - Final netlist, without fill and tap cells
+     - Final netlist without fill and tap cells, for flat timing and gate-level runs
    * - ``LEVEL/LEVEL.spef``
-     - Parasitics extracted by the flow
-   * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Constraints of each mode
+     - Parasitics extracted by the flow, for flat timing with the netlist
+   * - ``LEVEL/LEVEL_func.sdc``, ``_shift.sdc``
+     - Constraints of each mode, for flat timing of the netlist
    * - ``reports/LEVEL/``
-     - The sign-off run's ``report.json``, ``timing_summary.csv`` and ``timing/MODE/CORNER/`` (worst setup and hold paths, slew and capacitance), ``ir_summary.csv`` and ``ir/`` (drop of each rail)
+     - The sign-off run's ``report.json``, its timing summary and worst paths for each mode and corner, and the IR drop of each rail
    * - ``readback/``
      - Logs of the read-backs
    * - ``manifest.csv``
-     - Every file with its level, view, mode, corner, SHA-256 and the commit of the checkout that wrote it, marked ``-dirty`` when the checkout had changes
+     - Every file with its level, view, mode, corner, SHA-256 and the commit that wrote it, marked ``-dirty`` for a checkout with changes
 
-The constraints are the sign-off modes' constraints as read on the final database and written out by ``write_sdc``, with every object and value resolved. Each port delay names the clock pin of the register nearest the mean clock arrival as its reference pin, so the files apply to the handed-off netlist only.
+LEVEL is ``dslash_tile`` or ``dslash_rhs``. For chip-level work you need only the tile's views. The partition's views are there for flat timing and for the GDS merge, and they are the ones that the top was built with.
 
-The partition's abstract is the one that the top was built with. Its Liberty views come from the flow's constraints, in which the scan controls are free, and each has a file beside it with the partition's mean register insertion at that corner, which the top's clock tree is balanced against. The top's views come from the func constraints as written for the hand-off. ``ctrl_clk`` is left out of them, because ``write_timing_model`` writes arcs against clocks of ports only, so the AXI4-Lite arcs are against the rising edge of ``core_clk``, which is also the control clock's rising edge. You apply the control clock's period and phase at the tile from ``ctrl_phase``. The scan ports (held or false in func) and the reserved, unread and constant bits that the sign-off configuration lists have no arcs, and you time scan shift at the tile from the netlist, the SPEF and the shift constraints. Every view is written in an OpenROAD session with one corner, with the partition's view of the same corner loaded, and without port drivers. With several corners loaded the fast view gets the slow corner's delays, and ``write_timing_model`` counts a port's driving cell, clock port included, into every arc.
+The constraints are those of the sign-off modes, read on the final database and written out with every object and value resolved. Each port delay names as its reference pin the clock pin of the register nearest the mean clock arrival, so the files apply to the handed-off netlist only. The top's Liberty views come from the func constraints. They carry no ``ctrl_clk``, because ``write_timing_model`` writes arcs only against clocks of ports, so the AXI4-Lite arcs are against the rising edge of ``core_clk``, which is also the control clock's rising edge, and you apply the control period and phase from ``ctrl_phase``. The scan ports and the reserved, unread and constant bits have no arcs. You time scan shift from the netlist, the SPEF and the shift constraints.
 
-The top's LEF follows the L. ``write_abstract_lef`` writes the outline's bounding box, and the obstruction that the database keeps over the notch on every layer makes each bloated obstruction cover the notch as well. The hand-off cuts every obstruction rectangle to the L, so that no obstruction or pin of the tile lies in the notch on any layer. SIZE stays the bounding box, because LEF has no other form, and the kit's technology LEF has no OVERLAP layer for an outline polygon, so a placer that checks overlaps by SIZE alone reports the router as overlapping the tile.
+To time the netlist and SPEF flat you also need the end-of-life cell views, which are built from the installed kit and never copied into the repository. In a checkout of this repository, with ``FLOW_HOME`` set to the installed flow, ``make kit`` runs the kit set-up script, which scales the kit's SS Liberty delays and output transitions by 1.06 into ``build/kit/SS_EOL/`` and writes the transition limits (60 ps on clocks, 110 ps on data) and the clock layers of each level. The ``SS_EOL`` hand-off views were timed with those views, and the TT and FF views with the kit's own.
 
-Read-backs
-~~~~~~~~~~
+Each read-back must print its PASS line. A fresh OpenROAD session reads the kit's technology LEF, the level's LEF and its three Liberty views, checks that the LEF's pins and every view's pins and arcs agree, places the block as a macro in a small floorplan and times it against the mode's constraints. At the top it also checks that no obstruction or pin lies in the notch. KLayout counts the instances of each cell in the GDS against each level's netlist. The worst slacks that a read-back prints count port delays from the clock port, not from the reference register, so they lie below sign-off's by about the clock insertion. The timing figures of record are those in ``reports/``.
 
-Each read-back is run on the views as written and must print its PASS line.
+Known weaknesses
+----------------
 
-.. list-table::
-   :header-rows: 1
+- The top's clock above the leaf level has 87.66% of its 5,195 um on M6 and M7, against the 90% that the Specification asks for (tile-eco-2). Of the 641 um below M6, 499 um lie in segments that end within 1 um of a pin, where the detailed router leaves the lifted guides for M4 and M5.
+- Flat setup across the hierarchy misses by 6.0 ps at ``SS_EOL`` on eight paths from ``vec_data`` and ``vec_valid`` into ``u_vector_distribution/completed[0]`` to ``[3]`` and a clock gate's enable (tile-eco-2). The top alone has +10.1 ps on them, and flat timing counts the port budget from a reference register 16 ps later. The flow now gives the completed flags the counters' useful-skew step, which tile-eco-2 was built without.
+- Hold margins are small. The partition has +5.3 ps at FF (rhs-route-6) and the top +3.3 ps (tile-eco-2), both on scan paths, and flat hold is +3.3 ps (tile-eco-2).
+- Two scan nets run 171 um through the 2.2 um between the south edge and ``u_rhs1``, where no row takes a buffer. They meet the 110 ps slew limit only because the slow-corner ECO drives them with BUFx12f or larger buffers and routes them on M6 and M7 at three times the width (rule ``LONG_DATA``). A later change that reroutes them with the incremental global router puts them back on M2, at about 250 ps (tile-route-6).
+- The SRAMs have typical-only timing views and no power model. Their paths carry a 10% derate instead of 5%, and their power and the IR drop are estimates.
+- At the top 2 of 30 mutants and 2 of 20 in control logic survive (tile-eco-2), and in the partition 2 of 30 and 5 of 20 (rhs-route-6). The Verification page gives the reason for each from the RTL, which is an argument and not a proof.
+- The hand-off LEF's SIZE is the bounding box of the L, because LEF has no other form and the kit has no OVERLAP layer. A placer that checks overlaps by SIZE alone reports the router as overlapping the tile.
 
-   * - Read-back
-     - What it checks
-   * - LEF and Liberty, each level and mode
-     - A fresh OpenROAD session reads the kit's technology LEF and cells, the level's LEF and its three Liberty views. The LEF's pins and each view's pins must match, and the three views must have the same arcs. A wrapper with the block's ports places the block as a macro in a small floorplan and times it against the mode's constraints that name ports and clocks. Every pin with an arc must be reached by a timing path at every corner, unless the mode holds it by case analysis or makes it a false path. At the top, no obstruction or pin may lie in the notch of the final database's outline.
-   * - GDS
-     - KLayout counts the instances of each cell directly under ``dslash_tile`` and under ``dslash_rhs`` and compares them with the instance masters of each level's netlist. Fill, tap and decap cells and via cells are left out, and every master but the SRAMs must have a layout.
-
-``make test-handoff`` gives each read-back one broken view written from the hand-off: the partition's LEF without the pin ``site_go``, its typical view without an arc of ``site_go``, the top's GDS without one partition and the top's abstract as ``write_abstract_lef`` leaves it. It also copies the reports of a sign-off run that lacks one timing report. Each must fail with its own message.
-
-The read-back prints a worst setup and hold slack at each corner, but port delays count there from the clock port, not from the register that the reference pin names, so these figures are below sign-off's by about the block's clock insertion delay. The timing figures of record are those in ``reports/``.
+Some checks were not made. The IR drop is static only, and neither dynamic drop nor current density was analyzed. The DRC deck ran on 393 of the top's 1,961 windows and 62 of the partition's 306, and the kit has no antenna rules. LVS traced the metal to the cells' pins, because the kit has no LVS deck, and extracted no device.

@@ -1,9 +1,9 @@
 Specification
 =============
 
-Mataram-DSLASH is a tile of a lattice QCD accelerator. It applies the HISQ staggered Dirac operator to four right-hand sides at once, streaming odd-site vectors and links in and even-site results out, one result per right-hand side every 72 cycles at 1.1 GHz. The ports, formats, registers and the arithmetic are given in the Interface page. This page gives the design: its two levels, the units and their timing, the clocking, the floorplan and the main sizes.
+Mataram-DSLASH is a tile of a lattice QCD accelerator. It applies the HISQ staggered Dirac operator to four right-hand sides at once, streaming odd-site vectors and links in and even-site results out, one result per right-hand side every 72 cycles at 1.1 GHz. The ports, formats, registers and the arithmetic are given in the Interface page. This page gives the design, with its two levels, the units and their timing, the clocking, the floorplan and power grid, and the main sizes and margins.
 
-The tile has two levels. The partition ``dslash_rhs`` handles one right-hand side. It is hardened once and placed four times (``u_rhs0`` to ``u_rhs3``), and the four copies run in lockstep on one link broadcast. The top ``dslash_tile`` holds the link buffer, the vector distribution, the result collection, the sweep sequencer, the AXI4-Lite register file and the clock and reset logic. The package ``dslash_pkg`` sets ``LANES``, the number of multiply-accumulate lanes per partition (1 to 3). The design is closed at ``LANES`` = 2.
+The tile has two levels. The partition ``dslash_rhs`` handles one right-hand side. It is hardened once and placed four times (``u_rhs0`` to ``u_rhs3``), and the four copies run in lockstep on one link broadcast. The top ``dslash_tile`` holds the link buffer, the vector distribution, the result collection, the sweep sequencer, the AXI4-Lite register file and the clock and reset logic. The package ``dslash_pkg`` sets ``LANES``, the number of multiply-accumulate lanes per partition (1 to 3). The design is built at ``LANES`` = 2.
 
 Rates
 -----
@@ -13,7 +13,7 @@ Quantity                                   At LANES = 2      Derivation
 ========================================== ================= =====================================
 complex multiply-accumulates per site      144               16 hops of 9
 cycles per site, each partition            72                144 / LANES
-link elements per site                     144               shared by the four partitions
+link elements per site                     144               common to the four partitions
 link broadcast                             64 bits a cycle   one element per lane per cycle
 link flits per site                        18                144 elements / 8
 link buffer                                256 flits         about 14 sites, 1,024 cycles of use
@@ -22,7 +22,7 @@ vector port load                           about 6%          1,024 words per 18,
 throughput limit                           75.78 cycles      72 / 0.95
 ========================================== ================= =====================================
 
-The link buffer covers a round trip of 900 cycles, because a site uses 18 flits in 72 cycles (0.25 flit a cycle) and 256 flits last 1,024 cycles, which leaves 124 cycles for the tile's own credit and issue latency.
+The link buffer covers a round trip of 900 cycles, because a site uses 18 flits in 72 cycles (0.25 flit a cycle) and 256 flits last 1,024 cycles, which leaves 124 cycles for the tile's own credit and start latency.
 
 Partition ``dslash_rhs``
 ------------------------
@@ -33,7 +33,7 @@ Unit                         Content
 ``window_bank`` (x8)         wrapper of ``fakeram_256x128``, one plane of 256 odd-site vectors
 ``window_sequencer``         site and plane counters, neighbor addresses, read schedule,
                              exponent look-ahead, plane bookkeeping
-``read_mux``                 one registered 8:1 x 128-bit read path shared by the lanes
+``read_mux``                 one registered 8:1 x 128-bit read path, used by the lanes in turn
 ``mac_lane`` (x LANES)       operand select, complex multiply, alignment, accumulate
 ``renorm``                   sum of the lanes, width detection, rounding, exponent
 ============================ ================================================================
@@ -91,10 +91,10 @@ LANES       Lane reads (slot r)                      Look-ahead reads
 =========== ======================================== ===============================
 1           hop j at r = 9j                          slots 1 to 8 and 10 to 17
 2           lane l, hop j at r = 9j + l              slots 2 to 8, 11 to 17, 20, 21
-3           hop j at r = 3j, shared by every lane    slots 1, 2, 4, 5 to 22, 23
+3           hop j at r = 3j, one read for all lanes  slots 1, 2, 4, 5 to 22, 23
 =========== ======================================== ===============================
 
-The look-ahead takes the next site's 16 neighbors in hop order, each in the first slot without a lane read, so the reference is ready well before the next ``site_go`` at every ``LANES`` value. At ``LANES`` = 3 the three lanes share one operand register, because they all work on the same neighbor vector.
+The look-ahead takes the next site's 16 neighbors in hop order, each in the first slot without a lane read, so the reference is ready well before the next ``site_go`` at every ``LANES`` value. At ``LANES`` = 3 the three lanes use one operand register, because they all work on the same neighbor vector.
 
 Lane l at ``LANES`` = 2 runs one cycle behind lane 0, so its link element is delayed by one cycle inside the partition. The look-ahead reads only the exponent of each of the next site's 16 neighbors and keeps their maximum, which is latched as the reference at the next ``site_go``. The look-ahead for the first site of a plane runs as soon as that plane's window is filled. At ``LANES`` = 2 the read path is busy in 32 of 72 cycles, and the filling bank is never read.
 
@@ -128,7 +128,7 @@ Unit                     Content
                          staging, broadcast reader, credit return and link-up
 ``vector_distribution``  RHS decode, fill counters, order check, writes to the partitions
 ``result_collection``    one FIFO per partition, merged in partition order
-``sweep_sequencer``      run and sweep state, site issue, plane bookkeeping, counters
+``sweep_sequencer``      run and sweep state, site start, plane bookkeeping, counters
 ``axi_regs``             AXI4-Lite slave and register file on ``ctrl_clk``
 ``clock_reset``          divider clock gate for ``ctrl_clk``, reset synchronizers, ``ctrl_phase``
 ======================== ===============================================================
@@ -136,14 +136,14 @@ Unit                     Content
 Link buffer
 ~~~~~~~~~~~
 
-The four single-port SRAMs form one 256 x 256 buffer: a flit is one row, written at one address in all four. Reads and writes together would need 125% of the SRAM bandwidth if the router sent a flit every cycle. The broadcast therefore reads one whole row every fourth cycle into a broadcast register that shifts out 64 bits a cycle, and flits are written in the other three cycles. Reads fall in cycles whose free-running phase counter is 0, and the sweep sequencer issues sites only in such cycles, so a site's 18 reads always fall on phase 0. The write staging holds two flits, which covers the rate rule of three flits in four cycles.
+The four single-port SRAMs form one 256 x 256 buffer: a flit is one row, written at one address in all four. Reads and writes together would need 125% of the SRAM bandwidth if the router sent a flit every cycle. The broadcast therefore reads one whole row every fourth cycle into a broadcast register that shifts out 64 bits a cycle, and flits are written in the other three cycles. Reads fall in cycles whose free-running phase counter is 0, and the sweep sequencer starts sites only in such cycles, so a site's 18 reads always fall on phase 0. The write staging holds two flits, which covers the rate rule of three flits in four cycles.
 
-Site issue
+Site start
 ~~~~~~~~~~
 
-The sweep sequencer issues ``site_go`` to all four partitions in one cycle when every partition's ``site_ready`` is 1, 72 cycles have passed since the last issue, the link buffer holds 18 flits not yet claimed, and each result FIFO has room for one more result beyond those in flight. The broadcast of the site's 18 rows starts at a fixed offset, so the words reach each partition's ports three cycles after ``site_go``. ``site_go`` and the broadcast pass through the same number of register stages on the way: one in the middle of the hub and one near each junction.
+The sweep sequencer sends ``site_go`` to all four partitions in one cycle when every partition's ``site_ready`` is 1, 72 cycles have passed since the last ``site_go``, the link buffer holds 18 flits not yet claimed, and each result FIFO has room for one more result beyond those in flight. The broadcast of the site's 18 rows starts at a fixed offset, so the words reach each partition's ports three cycles after ``site_go``. ``site_go`` and the broadcast pass through the same number of register stages on the way: one in the middle of the hub and one near each junction.
 
-The issue decision is made in a phase-2 cycle, the sequencer's ``site_go`` register is 1 in the phase-3 cycle, and the site's first row is read in the next phase-0 cycle. The fill words and ``plane_filled`` pass the same two stages as ``site_go``, and the partitions' outputs come back through the junction stage only. Each result FIFO holds two results, which is enough while a partition's result latency (86 cycles) stays below two site times.
+The start decision is made in a phase-2 cycle, the sequencer's ``site_go`` register is 1 in the phase-3 cycle, and the site's first row is read in the next phase-0 cycle. The fill words and ``plane_filled`` pass the same two stages as ``site_go``, and the partitions' outputs come back through the junction stage only. Each result FIFO holds two results, which is enough while a partition's result latency (86 cycles) stays below two site times.
 
 The sequencer counts ``plane_read_done`` of the output planes and the planes filled for each RHS, which decides what the vector distribution may write, and sends ``sweep_start`` when the window is idle.
 
@@ -159,13 +159,21 @@ The control reset is held for two control edges by a small counter on ``core_clk
 Clock trees
 ~~~~~~~~~~~
 
-Synthesis gates the clock of every group of eight or more registers that share an enable and have no synchronous reset over it, with an ``ICGx1_ASAP7_75t_L`` whose test enable is ``scan_en``. Registers whose reset overrides the enable keep a free clock, because their reset needs every edge.
+Synthesis gates the clock of every group of eight or more registers that have a common enable and no synchronous reset over it, with an ``ICGx1_ASAP7_75t_L`` whose test enable is ``scan_en``. Registers whose reset overrides the enable keep a free clock, because their reset needs every edge.
 
-The tree of each level is built from its ``core_clk`` pin with LVT buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``), and the wire from the pin to the root buffer is repeated every 60 um. The nets above the leaf level are routed on M5 and M6 in the partition and on M6 and M7 at the top. The global router treats that range as a preference at the top: it left about a third of the trunk nets' guide length on M2 to M5, in the channels and around the link SRAMs, even with the signal nets left out. After global routing, every guide segment of a trunk net below M6 that spans more than one routing cell is therefore moved to M6 or M7 by its direction, with via stacks at its ends, and the detailed router follows the guides.
+The tree of each level is built from its ``core_clk`` pin with LVT buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``), and the wire from the pin to the root buffer is repeated every 60 um to hold the 60 ps clock transition at ``SS_EOL``. The nets above the leaf level are routed on M5 and M6 in the partition and on M6 and M7 at the top. The global router takes that range as a preference only, so at the top every guide segment of a trunk net below M6 that spans more than one routing cell is moved after global routing to M6 (horizontal) or M7 (vertical), with via stacks at its ends. Guides at a single cell, which reach the pins, stay where they are.
 
-The SRAM clock pins stand at the far end of the bank row, 90 um and more from any register, and the tree builder would put them on a tree of their own, clocked well ahead of the registers. They are taken off the clock net before the tree is built. Each SRAM then gets a chain of ``BUFx6f`` buffers, at most 45 um apart, fed from the net of the register tree that is as many levels above the leaf buffers as the chain is long, so that the SRAM is clocked at the registers' depth. The top's link SRAMs are clocked the same way.
+SRAM clock pins stand at the far end of the bank row, 90 um and more from any register, and the tree builder would give them a tree of their own, clocked well ahead of the registers. They are therefore taken off the clock net before the tree is built. Afterwards each SRAM gets a chain of ``BUFx6f`` buffers at most 45 um apart, fed from the net of the register tree that is as many levels above the leaf buffers as the chain is long, so that the SRAM is clocked at the registers' depth. The chains climb the banks' pin channels on M5, the only vertical layer of the partition's clock range, beside the banks' escape wires, so the partition's global router keeps M5 at an adjustment of 0.10 against 0.25 on the other layers. In rhs-route-6 the banks' chains have 3 to 7 buffers, and at the top the four link SRAMs have 1 or 2 (tile-route-6).
 
-At the top, each partition's ``core_clk`` pin is a sink of the top's tree and gets a ``BUFx12f`` buffer at the pin once the tree is built. The partition's timing view gives 208.7 ps to its earliest and 260.8 ps to its latest register at the slow corner, and its abstract gives the registers' mean, 247.0 ps (rhs-route-6). A partition whose registers would be early against the top's by more than half a buffer's step (about 21 ps) gets ``BUFx4f`` delay buffers ahead of its pin buffer. The tree builder balanced the control clock divider as if it were a register and then built the control tree behind it, which clocked the control registers 600 ps after the core registers. The divider is therefore taken off the clock net before the tree is built and fed afterwards from the net of the core tree that brings the control registers level with the core registers, measured at ``SS_EOL``. The divider's gate is an ``ICGx4_ASAP7_75t_L`` in the layout, the same function as the wrapper's ``ICGx1``, because the smaller gate gave the control tree's root a 147 ps edge.
+At the top, each partition's ``core_clk`` pin is a sink of the top's tree and gets a ``BUFx12f`` buffer beside it once the tree is built. The top is balanced against the partition's registers, not its pin. The abstract writes their mean arrival behind the pin for each corner beside the Liberty views (247.0 ps at ``SS_EOL``, rhs-route-6), and a partition whose registers would be early against the top's by more than half a delay buffer's step (``BUFx4f``, about 21 ps) gets delay buffers ahead of its pin buffer.
+
+The control clock divider is taken off the clock net before the tree is built, because the tree builder would balance it as a register and clock the control registers about 600 ps after the core registers. It is held where placement put it, in the hub, and swapped to an ``ICGx4_ASAP7_75t_L``, the same function as the wrapper's ``ICGx1`` with a strong enough output for the control tree's root. After the tree is built, copies of the divider that the tree builder made are merged back behind buffers, the control tree's last drivers move to the center of their registers when they are more than 15 um away, and the divider is fed from the core tree's net that brings the control registers level with the core registers at ``SS_EOL``.
+
+The buffers of the AXI4-Lite, reset and scan ports move beside their pins at the channel mouths once the tree is built, so that the long wires up the channels are inner nets that the slew repair can repeat. ``scan_mode``, which is held at 0 in the flow and drives the four partitions, the divider and the reset bypasses, gets a port buffer of its own first.
+
+The vector tag's 40 site and plane counters and the four ``completed`` flags of ``u_vector_distribution`` sit on an early branch of the tree, well ahead of the register that the port budget counts from. Two ``BUFx12f`` buffers in series ahead of their clock pins, about 36 ps at ``SS_EOL``, move them toward that mean and inside the port-register window of 45.45 ps.
+
+Setup and hold are then repaired against the built tree in two passes. The first times every path. The second leaves setup into ``ctrl_clk`` out, because with the slow and fast corners in one session the divided clock takes part of its latency from the fast corner and those paths read up to 165 ps too pessimistic. The same pass is repeated after the slew repair at global routing. Sign-off times one corner at a time and judges every path. In the flow, the hold between the two clocks is a minimum delay without clock latency, 110 ps from core to control and 80 ps from control to core, because the two-corner session gives the control clock a wrong latency there as well.
 
 Modes
 ~~~~~
@@ -177,26 +185,33 @@ func         ``core_clk`` at 909 ps, ``scan_mode`` = 0, ``scan_en`` = 0
 shift        ``core_clk`` at 10 ns, ``scan_mode`` = 1, ``scan_en`` = 1
 ============ =============================================================================
 
+Scan
+~~~~
+
+Every flip-flop is a scan flip-flop, and ``scan_en`` selects the shift path. Each partition has two chains, stitched by placement location from ``scan_in[k]`` to ``scan_out[k]``, 1,360 flip-flops each at ``LANES`` = 2 (2,720 registers in rhs-route-6). The ASAP7 scan flip-flop has only an inverted output, so every stage inverts. At the top, ``scan_in[2r+1:2r]`` and ``scan_out[2r+1:2r]`` serve ``u_rhs<r>``, and ``scan_in[9:8]`` and ``scan_out[9:8]`` carry the top's own two chains of 1,714 flip-flops each (3,428 registers in tile-eco-2). The stitching orders the flip-flops by location within each clock domain, the larger domain first, so chain 8 is all ``core_clk`` and chain 9 passes from ``core_clk`` to the 75 ``ctrl_clk`` flip-flops through one lockup latch (``DLLx1``, clocked by the clock of the flip-flop before it). No chain ends on a flip-flop that takes its D from an input port, such as a reset synchronizer's first stage. Clock gates that synthesis infers take ``scan_en`` on their test enable, so every gated flip-flop shifts. In func mode the constraints hold ``scan_en`` at 0 and leave ``scan_in`` and ``scan_out`` untimed. Every scan flip-flop then takes D (its function is Q = SE ? SI : D), so no value on ``scan_in`` reaches a register, and ``scan_out`` is not sampled. Shift mode times both at 10 ns. A shift simulation returns its pattern through every chain of both final netlists, the two of the partition and the ten of the top (tile-eco-2).
+
 Floorplan
 ---------
 
 Partition
 ~~~~~~~~~
 
-The partition's size follows from its area. The plan counted about 24,000 standard cells of about 0.12 um2 (2,900 um2) and eight banks of 11,236 um2 (16.72 x 84 um each), 14,100 um2 in all, which at a starting utilization of 54% needs a core of about 162 um square. The first synthesis gave 30,063 cells of about 3,700 um2 (run rhs-place-1), so the floorplan keeps the width that the bank row sets and grows the height. With the clock gates that synthesis now infers, the partition is 27,809 cells at synthesis. The outline is frozen at 166.08 x 174.96 um (29,057 um2), and the netlist fills 53.47% of its core (run rhs-route-5). The floorplan stops with an error if a later netlist would fill more than 54%, so that the die never grows unseen.
+The outline of the partition is frozen at 166.08 x 174.96 um (29,057 um2). The floorplan checks the netlist against it and stops with an error when the cells and banks would fill more than 54% of the core, so that the die never grows unseen. The synthesized netlist of rhs-route-6 fills 53.47%. The section Main sizes and margins derives the outline.
 
-The eight banks stand in one row along the top edge, away from the pin corner, as four back-to-back pairs. Each SRAM has its pins on one side edge, so a pair's pin edges face outward, into pin channels. The row is 133.8 um of SRAM. With three inner channels of 7 um between pairs (two pin edges each) and two end channels of 3.5 um (one pin edge each), it fills 161.8 um, the width of the core. M5 and M6 over the banks are kept for pin escape and the 1,024-bit read bus.
+The eight banks stand in one row along the top edge, away from the pin corner, as four back-to-back pairs. Each SRAM has its pins on its left edge, so the second bank of a pair is mirrored and the pins of a pair face outward, into the pin channels. Three inner channels of 7 um face two pin edges each and two end channels of 3.5 um face one. Soft blockages keep global placement out of the channels and still let repair put hold buffers beside the SRAM pins. M5 and M6 over the banks are left for pin escape and the 1,024-bit read bus.
 
-The read mux and the lanes are placed below the middle of the row, where the read bus is shortest. The read mux's 104 word registers are fixed there for global placement, in eight rows of thirteen, and the placer draws the mux between them and the bank pins. Without them the mux followed the lanes to the pin corner and the far bank pairs drove it over about 140 um (run rhs-route-4). With them the farthest bank pin is 70 um from its load (run rhs-route-5). The signal pins stand in two short runs at the lower left corner, on the left and bottom edges, where the interface registers are placed.
+The read mux and the lanes are placed below the middle of the row, where the read bus is shortest. The read mux's 104 word registers are fixed there for global placement, in eight rows of thirteen 6 um below the bank row, and the placer draws the mux between them and the bank pins. Without them the mux follows the lanes to the pin corner and the far bank pairs drive it over about 140 um. The signal pins stand in two runs at the lower left corner, where the interface registers are placed. The broadcast, fill and start inputs run along the bottom edge on M5, and the results, handshakes, clock, reset and scan up the left edge on M4, both at a pitch of 0.192 um.
 
 Tile
 ~~~~
 
-The tile is an L in a box of about 3:2, cut as a grid of three columns and two rows of slots of one partition size each, with channels of at most 12 um between them. With the plan's 166 um partitions the box was 518 x 342 um. With the partition at 166.08 x 174.96 um the box is 522.72 x 365.04 um, on the 2.16 um grid that the top's core margin needs (run tile-route-1). The router's notch takes the upper right slot down to two fifths of the height (172.8 x 144.72 um). The four partitions take the lower three slots and the upper left slot. The hub, which is all of the top's own logic and its four SRAMs, takes the upper middle slot and the strip between the lower right partition and the notch.
+The tile is an L in a box of about 3:2, cut as a grid of three columns and two rows of partition slots with 10 um channels between them. The router's notch takes the upper right slot down to two fifths of the height. The four partitions take the lower three slots and the upper left slot. The hub, which is all of the top's own logic and its four SRAMs, takes the upper middle slot and the 43.2 um strip between the lower right partition and the notch.
 
-The link and vector inputs enter on the notch's vertical edge and land on the hub. The strip carries the results and credits to the notch's horizontal edge. The AXI4-Lite port, the clock, the resets, the scan signals and ``ctrl_phase`` enter at the mouths of the two vertical channels on the south edge and run up to the hub. Soft placement blockages cover the two vertical channels and the channel between the left partitions, so that the hub's logic stays in the hub (the first top placement put the AXI logic in the left channel and overflowed M2 and M3 there). The buffers of these ports stand at their pins once the clock tree is built, so that the long wires up the channels are inner nets that the slew repair can repeat.
+The partitions are turned so that their pin corners meet at two junctions on the hub's lower edge: ``u_rhs0`` (lower left, R180) and ``u_rhs3`` (upper left, MY) at the left junction, ``u_rhs1`` (lower middle, R180) and ``u_rhs2`` (lower right, MX) at the right one. The broadcast, ``site_go``, the fill words and ``plane_filled`` are registered once in the middle of the hub and again near each junction. The four link SRAMs stand along the top of the hub at its right end, 7 um apart with their pin edges facing the channels, because the flits enter on the notch's vertical edge.
 
-The partitions are mirrored so that their pin corners meet at two junctions on the hub's lower edge: the upper left (``u_rhs3``) and lower left (``u_rhs0``) partitions at the left junction, the lower middle (``u_rhs1``) and lower right (``u_rhs2``) partitions at the right one. The broadcast and ``site_go`` are registered once in the middle of the hub and again near each junction. Channels between partitions are at most 12 um wide.
+The link and vector inputs enter on the notch's vertical edge on M4 and land on the hub. The strip carries the results and credits to the notch's horizontal edge, on M5. Both rows of pins have a pitch of 0.192 um. The AXI4-Lite port enters at the mouth of the left vertical channel on the south edge, and the clock, the resets, the scan signals and ``ctrl_phase`` at the mouth of the right one, on M5 at 0.096 um. Soft blockages cover the two vertical channels and the channel between the left partitions, so that the hub's logic stays in the hub. A cell that global placement leaves on top of a partition is moved just outside its nearest edge, because legalization cannot find a row that far away.
+
+The outline is one polygon, and the database keeps an obstruction of its own over the notch on every layer. The final report keeps that obstruction, and the hand-off LEF cuts every obstruction to the L.
 
 Layers
 ~~~~~~
@@ -208,12 +223,12 @@ partition    M1 to M6              at least 90% of length on M5 and M6
 top          M1 to M7              at least 90% of length on M6 and M7
 ============ ===================== ========================================================
 
-M8 and M9 carry power only.
+M8 and M9 carry power only. After global routing at the top, every signal net's guide segment on M2 or M3 longer than 120 um is moved to M6 or M7, because such a wire on M2 has about four times the resistance per um of the same wire on M6.
 
-Power
------
+Power grid
+----------
 
-The partition has rails on M1 and M2 and straps on M5 and M6, with its supply pins on M6. The top's mesh is on M8 and M9 and joins the partitions and its own straps through M7.
+The partition has rails on M1 and M2 and straps on M5 and M6, with its supply pins on the M6 straps. The SRAMs' M4 supply stripes join the M5 straps that cross them. At the top the hub has the same rails and straps, M7 straps join them and the partitions' M6 pins to the M8 and M9 mesh, and the bumps feed the mesh.
 
 ============ ======= ============================== ===========================================
 Level        Layer   Straps (VDD and VSS)           Use
@@ -221,44 +236,100 @@ Level        Layer   Straps (VDD and VSS)           Use
 partition    M1, M2  0.018 um rails, 0.54 um pitch  cell rails
 partition    M5      0.12 um, pair every 2.7 um     joins the rails and the SRAMs' M4 pins
 partition    M6      0.288 um, pair every 5.4 um    the partition's supply pins
-top          M5      0.12 um, pair every 2.7 um     as in the partition, in the hub
-top          M6      0.288 um, pair every 2.7 um    hub straps
+top          M5      0.12 um, pair every 2.7 um     hub, joins the link SRAMs' M4 pins
+top          M6      0.288 um, pair every 2.7 um    hub
 top          M7      0.544 um, pair every 2.7 um    joins the hub and the partitions' M6 pins
-top          M8, M9  2.0 um, pair every 6.25 um     mesh under the bumps, one pair on each bump row and column
+top          M8, M9  2.0 um, pair every 6.25 um     mesh, one pair centered on each bump row and column
 ============ ======= ============================== ===========================================
 
-M7 is at most 0.544 um wide and M8 and M9 at most 2 um, and the three have about the same sheet resistance (0.4 ohm a square). The drop is therefore set by how much of each layer the straps cover. With each rail's bumps 50 um apart on the diagonal, an M8 and M9 mesh with a 1.6 um pair every 25 um gave about 6% of drop at the top (run tile-route-1), and the mesh above, which covers two thirds of both layers, gave 1.28% VDD and 1.35% VSS on the same placement together with the dense M5 to M7 straps (run tile-ir-grid). Routed, with the partitions of rhs-route-4, it gave 1.27% VDD and 1.36% VSS against the 1.4% limit (run tile-route-3, sign-off), and the same in the closing run (tile-route-5). The hub's M5 and M6 pitch matters under the link SRAMs, which sit near the die's top edge, about 60 um from the nearest VSS bumps.
+The vias between M6 and M7 and between M8 and M9 take an explicit cut pitch (0.078 um and 0.114 um), because the default via arrays break the deck's cut spacing.
 
-The static IR-drop limit of 2% of the supply on each rail is shared between the levels: 0.6% in the partition and 1.4% at the top. The SRAM powers used in the analysis are estimates: 2.5 mW for each ``fakeram_256x128`` and 1.5 mW for each ``fakeram_256x64``. At the top, each partition is loaded with the power of its own workload run, SRAMs included.
+The static IR-drop limit of 2% of the supply on each rail is split between the levels, because their drops add. The partition may lose 0.6%, fed at its M6 pins, and the top 1.4%, fed at the bumps with each partition loaded at its pins with the power of its own workload run. The SRAM powers in the analysis are estimates, 2.5 mW for each ``fakeram_256x128`` and 1.5 mW for each ``fakeram_256x64``. In rhs-route-6 the partition loses 0.24% on VDD and 0.28% on VSS, and in tile-eco-2 the top loses 1.27% on VDD (in ``u_rhs1``) and 1.36% on VSS (in ``u_rhs2``).
 
 Bump map
 ~~~~~~~~
 
-The tile is fed from VDD and VSS bumps on a 50 um square grid. The bump in column i and row j (counted from 0 at the die's lower left corner) is centered at (25 + 50i, 25 + 50j) um. It is VDD when i + j is even and VSS when it is odd. Bumps that fall in the notch are left out. Each bump lands on an M9 pad of 16 um square centered on it, and the analysis feeds each rail at the M9 strap points under its pads.
+The tile is fed from VDD and VSS bumps on a 50 um square grid. The bump in column i and row j, counted from 0 at the lower left corner of the box, is centered at (25 + 50i, 25 + 50j) um. It is VDD when i + j is even and VSS when it is odd. Bumps that fall in the notch are left out, which leaves 31 VDD and 30 VSS bumps. Each bump lands on an M9 pad 16 um square centered on it. The feed points of the drop analysis lie on every M9 strap of the bump's rail under its pad, five along the pad 3 um apart, and ``make bump-sources`` writes them from the top's floorplan database (465 for VDD and 450 for VSS in tile-eco-2).
+
+ECO at the routed database
+--------------------------
+
+``make final-LEVEL`` runs an ECO stage on each level's routed database before the final views. It reads its own extraction, repairs slews with a 15% margin and, when setup is below zero, setup to 5 ps above it by threshold swaps, sizing and buffers, and routes only the nets that changed. At the top it leaves paths into the control registers out, for the reason given under Clock trees.
+
+The top then runs a pass with the slow corner alone, in which the control clock's latency is its own and every path can be repaired. It reads the sign-off constraints after its extraction, because the port budgets count from a reference register that the constraints pick by its arrival when they are read, and repairs setup on every path to 25 ps. It then looks for data nets over the slew limit with a straight run of more than 120 um. Each such net gets a driver of at least ``BUFx12f``, its guide segments below M6 that are longer than 120 um move to M6 or M7, and it is routed with the non-default rule ``LONG_DATA``, which makes M6 and M7 wires three times as wide (96 nm), a third of the resistance per um. Such a net runs where no row can take a buffer, and its wire's resistance limits the slew more than its driver does. In tile-eco-2 two scan nets qualify, ``u_left_return/net22212`` and ``u_axi_regs/net22214``, with runs of 171.0 and 171.6 um through the 2.2 um between the south edge and ``u_rhs1``. The pass changed 28 nets and took setup at ``SS_EOL`` from -3.7 ps to +10.1 ps and the data pins over the slew limit from 2 to none.
 
 Main sizes and margins
 ----------------------
 
-========================================== ============ =============================================
-Item                                       Value        Reason
-========================================== ============ =============================================
-core_clk period                            909 ps       1.1 GHz
-setup uncertainty                          30 ps        jitter and margin
-hold uncertainty                           10 ps
-derate, cells and nets                     5%           on-chip variation, early and late
-derate, SRAMs                              10%          typical-only timing view
-stage budget after uncertainty             879 ps       909 - 30
-slow corner                                SS_EOL       SS, 0.63 V, 100 C, delays and transitions x1.06
-max transition                             60 ps clock, 110 ps data, at every corner
-port budget, streams                       360 ps       outside the tile, of 909 ps
-port budget, AXI4-Lite                     1,000 ps     outside the tile, of 1,818 ps
-SLVT share                                 at most 32%  of the cells of each level
-partition starting utilization             54%
-flow setup margin, top                     20 ps        global-route estimate +0.1 ps, sign-off -9.2 ps
-                                                        on the same paths (tile-route-4)
-========================================== ============ =============================================
+Outline
+~~~~~~~
 
-Scan
-~~~~
+The partition's width is set by its bank row. Eight banks of 16.72 x 84 um make 133.76 um, and the 28 um left in a core of 161.76 um give each of the eight pin edges 3.5 um, which is three inner channels of 7 um and two end channels of 3.5 um. The height follows from the area. In rhs-route-6 the synthesized netlist has 27,809 cells of 3,522 um2, and with the banks' 11,236 um2 that is 14,758 um2. At the starting utilization of 54% this needs a core 14,758 / (0.54 x 161.76) = 169.0 um high, which the 2.16 um grid of rows, sites and M4 and M5 tracks makes 170.64 um (53.47%). With a core margin of 2.16 um the die is 166.08 x 174.96 um. After placement, repair and the clock tree, the cells take 4,437 um2 and the core is 57.3% full.
 
-Every flip-flop is a scan flip-flop, and ``scan_en`` selects the shift path. Each partition has two chains, stitched by placement location from ``scan_in[k]`` to ``scan_out[k]``, 1,360 flip-flops each at ``LANES`` = 2 (run rhs-scan-1). The ASAP7 scan flip-flop has only an inverted output, so every stage inverts. At the top, ``scan_in[2r+1:2r]`` and ``scan_out[2r+1:2r]`` serve ``u_rhs<r>``, and ``scan_in[9:8]`` and ``scan_out[9:8]`` carry the top's own two chains of 1,714 flip-flops each. The stitching orders the flip-flops by location within each clock domain, the larger domain first, so chain 8 is all ``core_clk`` and chain 9 passes from ``core_clk`` to the 75 ``ctrl_clk`` flip-flops through one lockup latch (``DLLx1``, clocked by the clock of the flip-flop before it). No chain ends on a flip-flop that takes its D from an input port, such as a reset synchronizer's first stage. Clock gates that synthesis infers take ``scan_en`` on their test enable, so every gated flip-flop shifts. In func mode the constraints hold ``scan_en`` at 0 and leave ``scan_in`` and ``scan_out`` untimed: every scan flip-flop then takes D (its function is Q = SE ? SI : D), so no value on ``scan_in`` reaches a register, and ``scan_out`` is not sampled. Shift mode times both at 10 ns.
+The tile's box is three slots, two channels and two margins wide, 3 x 166.08 + 2 x 10 + 2 x 2.16 = 522.56 um, and two slots, one channel and two margins high, 2 x 174.96 + 10 + 2 x 2.16 = 364.24 um. The 2.16 um grid makes these 522.72 x 365.04 um (190,814 um2, against the goal of 193,530 um2). The notch starts at two thirds of the width and three fifths of the height on the same grid, at x = 349.92 um and y = 220.32 um, so it is 172.8 x 144.72 um (33.1% of the width, 39.6% of the height) and the L is 165,806 um2. The top's own cells take 3,069 um2 and the hub's four SRAMs 2,809 um2 (tile-eco-2), far less than the hub's slot and strip. The slot size is set by the partitions, not by the hub.
+
+Channels
+~~~~~~~~
+
+A channel between partitions must be at most 12 um wide. The vertical channels bring the AXI4-Lite port and the clock, reset and scan ports from the south edge to the hub, and their mouths hold those pins at two M5 tracks (0.096 um). The AXI4-Lite port's 98 pins need 9.41 um, so the channels are 10 um wide. The 26 clock, reset, scan and phase pins take 2.5 um of the right mouth. The notch's edges hold their pins at four tracks (0.192 um). The 387 link and vector pins need 74.3 um of the vertical edge's 144.72 um, and the 132 result and credit pins 25.3 um of the horizontal edge's 172.8 um.
+
+Strap pitch
+~~~~~~~~~~~
+
+The tile draws 392 mA in the workload at ``SS_EOL`` (247.2 mW at 0.63 V, tile-eco-2), about 12.7 mA for each VDD bump and 13.1 mA for each VSS bump. A partition draws 88 mA (55.6 mW, rhs-route-6). The budgets are 1.4% of 0.63 V at the top, 8.8 mV, and 0.6% in the partition, 3.8 mV.
+
+The kit's extraction rules give M8 and M9 about 0.34 and 0.36 ohm a square, as resistive as M7 (0.40 ohm), and both are at most 2 um wide, so only the part of the layer that the straps cover lowers their resistance. With a 2 um strap of each rail every 6.25 um, each rail sees about 1.1 ohm a square. The bumps of one rail stand one per 5,000 um2. A sheet of resistance R per square, fed at pads of radius a (9.0 um for a pad 16 um square) and loaded evenly out to the radius b of that area (39.9 um), drops about I R (ln(b/a) - 1/2) / 2 pi, which is 2.1 mV for 12.7 mA, a quarter of the top's budget. By the same estimate a 1.6 um pair every 25 um, at about 5.4 ohm a square, would drop 11 mV, more than the whole budget.
+
+The rest of the top's drop lies where each partition's 88 mA enters the top's grid at its 32 M6 pin straps of each rail, and under the link SRAMs, which stand about 60 um from the nearest VSS bumps. Those pitches were set by measurement on one placement with the mesh above (run tile-ir-grid). With M7 pairs every 10.8 um the top lost 2.62% on VDD, every 5.4 um 1.78%, and every 2.7 um 1.28% on VDD and 1.52% on VSS, and hub M5 and M6 pairs every 2.7 um then brought VSS to 1.35%.
+
+In the partition, the M5 pair pitch of 2.7 um puts at least two straps of each rail across each 7 um pin channel, where the drop is worst. The worst points of rhs-route-6 lie at the top of the bank row in the left end channel (VDD) and the channel between the second and third pairs (VSS). The M6 pairs every 5.4 um give 32 supply pins of each rail, about 2.8 mA a pin.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core period is 909 ps, and 30 ps of setup uncertainty leave 879 ps a stage. Sign-off keeps every port register within 5% of its clock's period of that clock's mean, 45.45 ps on ``core_clk`` and 90.9 ps on ``ctrl_clk``, because the port budgets count from the mean.
+
+================================================ ================== ==================================
+Item                                             ``SS_EOL``         Run
+================================================ ================== ==================================
+partition registers behind the pin, mean         247.0 ps           rhs-route-6, abstract
+partition registers, earliest and latest         208.7 and 260.8 ps rhs-route-6, Liberty view
+partition port registers, spread from the mean   9.6 ps             rhs-route-6, sign-off
+top port registers on ``core_clk``, mean         557.3 ps           tile-eco-2, sign-off
+top port registers on ``core_clk``, spread       37.1 ps            tile-eco-2, sign-off
+control port registers, mean                     555.4 ps           tile-eco-2, sign-off
+control port registers, spread                   64.5 ps            tile-eco-2, sign-off
+partitions against the top's registers           -10.7 to +19.6 ps  tile-route-6, clock tree estimate
+control registers behind the divider             233.1 ps           tile-route-6, clock tree estimate
+useful skew of the tag counters and flags        about 36 ps        two ``BUFx12f`` in series
+================================================ ================== ==================================
+
+A partition is balanced to within half a delay buffer's step, about 11 ps, when it is early, and left as it is when it is late, because the flow adds delay and removes none. In tile-route-6 every partition lay within that step or after the top's registers, so none got a delay buffer. The divider and its input wire take about 45 ps, so the divider is fed from a core tree net that arrives about 45 ps plus the control tree's depth ahead of the core registers' mean. In sign-off the control port registers' mean lies 1.9 ps ahead of the core's (tile-eco-2).
+
+Margins
+~~~~~~~
+
+======================================= ============ ===========================================================
+Item                                    Value        Reason and result
+======================================= ============ ===========================================================
+setup uncertainty                       30 ps        jitter and margin, every mode and corner
+hold uncertainty                        10 ps
+derate, cells and nets                  5%           on-chip variation, early and late
+derate, SRAMs                           10%          typical-only timing view
+max transition, clocks                  60 ps        every corner
+max transition, data                    110 ps       every corner
+partition port budget                   455 ps       half of 909 ps on each side, because both sides register
+flow setup margin, top                  20 ps        sign-off reads the extracted routes about 10 ps below the
+                                                     flow's estimate
+ECO setup margin                        5 ps         on the ECO's own extraction
+slow-corner ECO setup margin, top       25 ps        flat timing's reference register arrives 16 ps after
+                                                     sign-off's (611.5 against 595.4 ps, tile-route-6)
+flow hold margin, partition             20 ps        sign-off reads FF hold about 9 ps below the flow's estimate
+flow hold margin, top                   15 ps
+flow hold, stream inputs                -35 ps       flat timing's reference lies ahead of the top's own mean
+flow hold, AXI4-Lite inputs             -70 ps       shift mode times them from the core clock's mean
+flow hold, core to control              110 ps       minimum delay without clock latency, flow only
+flow hold, control to core              80 ps        minimum delay without clock latency, flow only
+======================================= ============ ===========================================================
+
+The flow's hold figures are flow settings, not sign-off exceptions, and sign-off judges every path at 0 ps with the 10 ps uncertainty. The results are thin. Setup at ``SS_EOL`` is +18.6 ps in the partition (rhs-route-6) and +10.1 ps at the top (tile-eco-2), and flat setup is -6.0 ps on the vector distribution's ``completed`` flags, +47.2 ps through the partition boundary. Hold at FF is +5.3 ps in the partition and +3.3 ps at the top and flat, +6.9 ps through the partition boundary. The worst hold paths of both levels are scan paths.

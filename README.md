@@ -49,7 +49,7 @@ Open, each with its figure in `signoff/pending`:
 
 RTL freeze is declared at commit d9b68a0, the last change to `rtl/`. It guards the partition's assertions until a reset has been seen, because a gate-level run starts its registers at random, and leaves the synthesized logic as it was at commit 48da82c. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
 
-Known weaknesses: ten mutants survive, each with a reason from the RTL that no test at the tile's ports can see it (the Verification page lists them), which is an argument and not a proof. The bench's release and restart checks pin hub latencies (20 and 121 cycles), which the interface page states under Run and throughput. The bench measures throughput from the first result word less `RESULT_LATENCY`, so the window is a few cycles short of the interface's definition (about 0.01 cycles a result). The top's clock follow-up balances each partition against the registers' mean that the partition's abstract writes; with one delay buffer a step of about 21 ps, the partitions came out from 10.7 ps before to 19.6 ps after the top's registers in tile-route-6's estimate. The top's flow mode repairs hold with margins that stand for the shift mode and for flat timing (AXI inputs -70 ps, stream inputs -35 ps, core to control 110 ps without clock latency); they are flow settings, not sign-off exceptions, and their reasons are in the constraints. The partition's hold at FF is only 5.3 ps above zero, and the top's 3.3 ps. Two scan nets run 171 um below `u_rhs1`, where no row takes a buffer; they meet the slew limit only on a wide M6 wire that the slow-corner ECO lays, and a later change that reroutes them with the incremental global router puts them back on M2.
+Known weaknesses: eleven mutants survive (four at the top, seven in the partition), each with a reason from the RTL that no test at the tile's ports can see it (the Verification page lists them), which is an argument and not a proof. The bench's release and restart checks pin hub latencies (20 and 121 cycles), which the interface page states under Run and throughput. The bench measures throughput from the first result word less `RESULT_LATENCY`, so the window is a few cycles short of the interface's definition (about 0.01 cycles a result). The top's clock follow-up balances each partition against the registers' mean that the partition's abstract writes; with one delay buffer a step of about 21 ps, the partitions came out from 10.7 ps before to 19.6 ps after the top's registers in tile-route-6's estimate. The top's flow mode repairs hold with margins that stand for the shift mode and for flat timing (AXI inputs -70 ps, stream inputs -35 ps, core to control 110 ps without clock latency); they are flow settings, not sign-off exceptions, and their reasons are in the constraints. The partition's hold at FF is only 5.3 ps above zero, and the top's 3.3 ps. Two scan nets run 171 um below `u_rhs1`, where no row takes a buffer; they meet the slew limit only on a wide M6 wire that the slow-corner ECO lays, and a later change that reroutes them with the incremental global router puts them back on M2.
 
 ## Using it
 

@@ -137,6 +137,7 @@ if {![llength $trunks]} {
 # Detailed routing writes one path for each segment and via. A branch from a junction starts at a
 # point that the path does not repeat, so a junction stops the count instead of losing length.
 set lengths [dict create]
+set below [dict create]
 set unrouted {}
 foreach net $trunks {
     set wire [$net getWire]
@@ -158,6 +159,9 @@ foreach net $trunks {
                 set layer [[$decoder getLayer] getName]
                 set step [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
                 dict incr lengths $layer $step
+                if {$layer ni $clock_layers} {
+                    dict incr below [$net getName] $step
+                }
             }
             set previous $point
         }
@@ -185,6 +189,12 @@ foreach layer [$tech getLayers] {
 }
 puts [format "clock layers: %-6s %12.2f" total [ord::dbu_to_microns $total]]
 set share [expr {100.0 * $on_clock_layers / $total}]
+
+# List the nets with the most length off the clock layers
+puts "clock layers: nets with the most length off [join $clock_layers { and }], um"
+foreach {name length} [lrange [lsort -stride 2 -index 1 -integer -decreasing $below] 0 19] {
+    puts [format "clock layers: %10.2f  %s" [ord::dbu_to_microns $length] $name]
+}
 
 # Read the extracted parasitics
 # Estimated parasitics would hide what the router did to the tree, so the SPEF is required.

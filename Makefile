@@ -170,17 +170,19 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
 
 # ECO on the routed database
 # It starts from the routed copy each time and writes eco.odb, which the final stage takes. With
-# nothing to repair, eco.odb is the routed database unchanged. A level with flow/LEVEL/eco_after.tcl
-# then runs that script on the result with the slow corner alone.
+# nothing to repair, eco.odb is the routed database unchanged. A level with flow/LEVEL/eco_before.tcl
+# runs it on the routed copy first, and one with flow/LEVEL/eco_after.tcl runs that script on the
+# result with the slow corner alone.
 .PHONY: eco-$(1)
 eco-$(1): $(BUILD)/$(1)/eco.done
 
 $(BUILD)/$(1)/eco.inputs: FORCE $(BUILD)/$(1)/route.done
-	$$(call record_inputs,$(BUILD)/$(1)/route.done flow/common/eco.tcl flow/common/extract.tcl $(wildcard flow/$(1)/eco_after.tcl) $(if $(wildcard flow/$(1)/eco_after.tcl),flow/common/guides.tcl),)
+	$$(call record_inputs,$(BUILD)/$(1)/route.done flow/common/eco.tcl flow/common/extract.tcl $(wildcard flow/$(1)/eco_before.tcl flow/$(1)/eco_after.tcl) $(if $(wildcard flow/$(1)/eco_after.tcl),flow/common/guides.tcl),)
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.inputs
 	@echo "eco-$(1): started $$$$(date +%T)"
 	cp $(BUILD)/$(1)/routed.odb $(call results,$(1))/5_route.odb
+	$(if $(wildcard flow/$(1)/eco_before.tcl),$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_before.tcl RUN_LOG_NAME_STEM=5_4_eco_guides))
 	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	grep -q "^eco: after" $(call logs,$(1))/5_4_eco.log
 	$(if $(wildcard flow/$(1)/eco_after.tcl),$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_after.tcl RUN_LOG_NAME_STEM=5_5_eco_slow CORNERS=slow))

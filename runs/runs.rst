@@ -216,3 +216,13 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router and deck)
      - 3,069 of the top's 23,834 cells
      - :doc:`tile-eco-2`
+   * - tile-route-7
+     - both
+     - ``make signoff`` from a fresh clone; partition to GDS and ``signoff run --release`` (SIGNOFF PASS), top routed, stopped in its ECO on 28 shorts
+     - partition +18.6; top -6.2 at global route (flow's estimate, two corners)
+     - ``-``
+     - partition +5.3 (FF); top ``-``
+     - 0
+     - partition 0; top 0 after detailed route, 28 shorts after the ECO's route
+     - partition 4,437.1 um2; top ``-``
+     - :doc:`tile-route-7`

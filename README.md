@@ -2,13 +2,15 @@
 
 Mataram-DSLASH is a streaming HISQ staggered Dirac operator tile for a lattice QCD accelerator, in ASAP7 at 1.1 GHz for a seven-year continuous-load grade. It applies the operator to four right-hand sides at once: odd-site color vectors come in on a 128-bit valid/ready stream, fat and long links on a 256-bit credit link, and even-site results leave on a 128-bit stream, one result per right-hand side every 72 cycles. The design has two levels: the partition `dslash_rhs` (eight 256x128 window banks, two multiply-accumulate lanes), hardened once and placed four times, and the top `dslash_tile` (a 256-flit link buffer in four 256x64 SRAMs, vector distribution, result collection, the sweep sequencer and an AXI4-Lite register file).
 
-The design is **not signed off**. `signoff run` gives SIGNOFF PASS at both levels in the latest closing run: `dslash_rhs` (run rhs-route-6) and `dslash_tile` after the top's slow-corner ECO (run tile-eco-2: `make signoff` at commit 1e26679, resumed from the saved stages of tile-route-6, then `signoff run --record` for the top at commit d02f4c3). Two of the project's own scripts still fail at the top: the non-leaf clock has 87.66% of its length on M6 and M7 against 90%, and flat setup across the hierarchy misses by 6.0 ps on eight paths into the vector distribution's counters. Both stand in `signoff/pending` with their causes.
+The design is **not signed off**, and release 1.0 is not declared. `signoff run` gives SIGNOFF PASS at both levels in the latest complete closing run: `dslash_rhs` (run rhs-route-6) and `dslash_tile` after the top's slow-corner ECO (run tile-eco-2: `make signoff` at commit 1e26679, resumed from the saved stages of tile-route-6, then `signoff run --record` for the top at commit d02f4c3). Two of the project's own scripts fail on that top: the non-leaf clock has 87.66% of its length on M6 and M7 against 90%, and flat setup across the hierarchy misses by 6.0 ps on eight paths into the vector distribution's completed flags.
+
+The first `make signoff` from a fresh clone with an empty build folder (run tile-route-7, flow of commit 8e5b730) built the partition to GDS, where `signoff run --release` gives SIGNOFF PASS, and routed the top with no violation and 90.56% of its non-leaf clock on M6 and M7. It then stopped in the top's ECO stage on 28 routing shorts, so the current flow has no final top database, and the figures below for the top come from tile-eco-2. Each open item stands in `signoff/pending` with its cause.
 
 ![dslash_tile after routing: the four partitions in their slots, the hub in the upper middle slot with the link SRAMs along its top edge, and the router's notch at the upper right](doc/pictures/dslash_tile_routed.png)
 
 ## Targets and results
 
-Each figure names the run that made it: partition figures from `signoff run` and the project's scripts on rhs-route-6, top figures on tile-eco-2 (the closing run's top after its slow-corner ECO) unless the row says otherwise. The SRAMs have typical views only, so paths through them and power figures are estimates.
+Each figure names the run that made it: partition figures from `signoff run` and the project's scripts on rhs-route-6 (tile-route-7 repeated that partition with the same final netlist and the same sign-off figures), top figures on tile-eco-2 (the closing run's top after its slow-corner ECO) unless the row says otherwise. The SRAMs have typical views only, so paths through them and power figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -19,7 +21,7 @@ Each figure names the run that made it: partition figures from `signoff run` and
 | Hold at FF, top | 0 or better | +3.3 ps | tile-eco-2, signoff |
 | Flat setup across the hierarchy at `SS_EOL` | 0 or better | -6.0 ps on 8 paths, `vec_data` and `vec_valid` into `u_vector_distribution/completed[*]`; +47.2 ps through the partition boundary | tile-eco-2, `make flat-timing-slow` |
 | Flat hold across the hierarchy at FF | 0 or better | +3.3 ps; +6.9 ps through the partition boundary | tile-eco-2, `make flat-timing-fast` |
-| Clock length above the leaf level on the top two signal layers | at least 90% | 92.81% (M5, M6) partition, 87.66% (M6, M7) top | `make clock-layers`, rhs-route-6 and tile-eco-2 |
+| Clock length above the leaf level on the top two signal layers | at least 90% | 92.81% (M5, M6) partition, 87.66% (M6, M7) top; 90.56% on the routed top of tile-route-7, before its ECO, without extraction | `make clock-layers`, rhs-route-6 and tile-eco-2; the report's layer table on tile-route-7 |
 | SLVT share of cells | at most 32% per level | 0.46% partition, 3.57% top | `make vt-share`, rhs-route-6 and tile-eco-2 |
 | Static IR drop | 0.6% partition, 1.4% top | 0.24% VDD and 0.28% VSS partition; 1.27% VDD and 1.36% VSS top | rhs-route-6 and tile-eco-2, signoff |
 | Max transition, data | 110 ps | 96.9 ps partition; 93.3 ps top | rhs-route-6 and tile-eco-2, signoff |
@@ -39,12 +41,13 @@ Each figure names the run that made it: partition figures from `signoff run` and
 
 ## Status
 
-Closed: the specification, interface and review table; the bit-exact model and its precision check; the RTL of both levels; the self-checking bench (twelve runs, coverage and mutants in CI); the end-of-life Liberty set-up; constraints for both modes at both levels; full scan at both levels; inferred clock gates; the partition to SIGNOFF PASS on its frozen outline, in three closing runs; the top's `signoff run` with setup, hold, slews and clocks met after the slow-corner ECO (tile-eco-2); the ECO stage, with the top's slow-corner pass, as a fixed stage of `make final-LEVEL`; the hand-off views of both levels with their read-backs; the four-state, scan shift, threshold-share and pin-table scripts on the final databases.
+Closed: the specification, interface and review table; the bit-exact model and its precision check; the RTL of both levels; the self-checking bench (twelve runs, coverage and mutants in CI); the end-of-life Liberty set-up; constraints for both modes at both levels; full scan at both levels; inferred clock gates; the partition to SIGNOFF PASS on its frozen outline, in four closing runs, the last from a fresh clone with the release bars (tile-route-7); the top's `signoff run` with setup, hold, slews and clocks met after the slow-corner ECO (tile-eco-2); the ECO stage, with the top's slow-corner pass, as a fixed stage of `make final-LEVEL` (it completed in tile-eco-2 and stops at the top in tile-route-7, see below); the hand-off views of both levels with their read-backs; the four-state, scan shift, threshold-share and pin-table scripts on the final databases.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's clock-layer share, 87.66% against 90% (87.93% in tile-route-5, 84.01% in tile-route-4). Of the 641 um of trunk length below M6, 499 um lie in segments that end within 1 um of a pin. The detailed router leaves the guides that the flow lifts to M6 and M7 near the pins for M4 and M5, and a route of the trunk nets alone on M6 and M7 found no path to the cell pins. Larger sink clusters were tried at the clock tree only and cut the trunk pins by 2%.
-- Flat setup across the hierarchy, -6.0 ps on eight paths from `vec_data` and `vec_valid` into `u_vector_distribution/completed[*]` and a clock gate's enable. The top alone has +10.1 ps on them; flat timing counts the port budget from a reference register 16 ps later than the top's sign-off does, and the slow-corner ECO's repair, aimed at 25 ps, stopped at +10.1 ps.
+- `make signoff` from a clean checkout stops in the top's ECO stage. Its detailed route of 175 changed nets ended on 28 shorts between data nets (hold buffers along the south edge, `rhs_result_data`, a new net on M4), after one pin had lost its access point and the router had run again (tile-route-7). The cause is not yet known. The ECO script serves both levels, so a change to it rebuilds the top from synthesis.
+- The top's clock-layer share, 87.66% against 90% on tile-eco-2's final database. The long runs below M6 lay under M7 guides that the M7 straps left with one free track or none. With those guides widened by a routing cell on each side (the third attempt, tile-route-7), the routed top had 90.56% and no net over 12.7 um off M6 and M7, but that database has no ECO, final views or extraction yet.
+- Flat setup across the hierarchy, -6.0 ps on tile-eco-2, on eight paths from `vec_data` and `vec_valid` into `u_vector_distribution/completed[*]` and a clock gate's enable. The top alone has +10.1 ps on them, and flat timing counts the port budget from a reference register 16 ps later than the top's sign-off does. The flow now puts the completed flags behind the tag counters' useful-skew step, which moved the flow's worst setup path at global route from -24.9 to -6.2 ps (tile-route-7). Flat timing has not been run on it.
 - The top's hold repair adds 7,337 buffers at the clock tree, mostly on the scan paths and the 256 link inputs. The flow's hold margins (AXI inputs -70 ps, stream inputs -35 ps) are still in place; their removal has not been tried.
 
 RTL freeze is declared at commit d9b68a0, the last change to `rtl/`. It guards the partition's assertions until a reset has been seen, because a gate-level run starts its registers at random, and leaves the synthesized logic as it was at commit 48da82c. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.

@@ -3,7 +3,7 @@ Integration notes
 
 The tile ``dslash_tile`` is an L-shaped block that you place 48 times on the chip, each time with its notch around one router. It contains four copies of the partition ``dslash_rhs`` and the hub between them, and it takes clock, resets, scan and power from you. The formats, rules and registers are in the Interface page, and the units, floorplan and derivations in the Specification. Each figure below names the run that measured it. Partition figures come from rhs-route-6, and top figures from tile-eco-2, the slow-corner ECO on the routed top of tile-route-6, with rhs-route-6's partition inside it.
 
-The design is not signed off. ``signoff run`` gives SIGNOFF PASS at both levels in these runs, but two of the project's own scripts still fail at the top, the clock-layer share and flat setup across the hierarchy (see Known weaknesses).
+The design is not signed off. ``signoff run`` gives SIGNOFF PASS at both levels in these runs, but two of the project's own scripts still fail at the top, the clock-layer share and flat setup across the hierarchy (see Known weaknesses). A first ``make signoff`` of the current flow from a fresh clone (tile-route-7) stopped in the top's ECO on 28 routing shorts, so no later top than tile-eco-2 has been built to its final views.
 
 Outline and pins
 ----------------

@@ -72,7 +72,7 @@ The two-corner ECO read the routed top as ``eco: before setup -6.0 ps, hold -19.
 
 1. ``[ERROR DRT-0218] Guide is not connected to design`` for 124 clock nets, at the start of its detailed route. The incremental global router takes the database's guides back as its routes, and the three-cell guides came back disconnected. The fix is ``eco_before.tcl``, which narrows the widened guides before the ECO. A detailed route of the routed top with no change read every guide after it.
 2. The same error for 47 nets. The first ``eco_before.tcl`` judged a guide's axis from the box's shape, and a short segment is as long as it is wide once widened. The second takes the axis from the wire layer's direction, narrowed all 2,940 widened guides (980 segments and their 1,960 end cells), and stops if a clock guide on M6 or M7 stays wider than a cell.
-3. ``eco: detailed route took 22 min in 2 runs, 28 violations`` and ``[ERROR FLW-0070] eco: the route left 28 violations or unrouted nets``. One pin had no access point after the first run (``u_right_stage/fill_data_out[18]$_DFFE_PP_/SE``), so its net lost its wires and the router ran again. The second run stayed at 28 violations over its last iterations. All 28 are shorts: 9 between ``net22105``, a changed net, and ``net10861`` or ``net10917`` on M4 at y = 184.27 um, 6 between ``net13525`` and ``u_left_return/net21319``, 5 between ``rhs_result_data[385]`` and ``[391]``, and 8 along the south edge near x = 171 um on M2 and M3, among them ``axi_bready`` and ``axi_awaddr[7]``. Their cause was not found in this session. tile-route-6's ECO routed 186 changed nets in one run with no violation.
+3. ``eco: detailed route took 22 min in 2 runs, 28 violations`` and ``[ERROR FLW-0070] eco: the route left 28 violations or unrouted nets``. One pin had no access point after the first run (``u_right_stage/fill_data_out[18]$_DFFE_PP_/SE``), so its net lost its wires and the router ran again. The second run stayed at 28 violations over its last iterations. All 28 are shorts: 9 between ``net22105``, a changed net, and ``net10861`` or ``net10917`` on M4 at y = 184.27 um, 6 between ``net13525`` and ``u_left_return/net21319``, 5 between ``rhs_result_data[385]`` and ``[391]``, and 8 along the south edge near x = 171 um on M2 and M3, among them ``axi_bready`` and ``axi_awaddr[7]``. All lie in the channels: the M4 shorts in the horizontal channel between ``u_rhs0`` and ``u_rhs3`` (y from 177.1 to 187.1 um), and the others at the foot of the vertical channel between ``u_rhs0`` and ``u_rhs1``, beside the 98 AXI and control pins on the south edge, where the ECO's hold buffers go. The ECO started from hold -19.0 ps here, against -11.5 ps in tile-route-6. The cause was not found in this session. tile-route-6's ECO routed 186 changed nets in one run with no violation.
 
 The ECO stage stops on any violation left, and ``flow/common/eco.tcl`` serves both levels, so a further repair pass there would rebuild the partition's ECO and, through its abstract, every top stage.
 

@@ -177,7 +177,7 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
 eco-$(1): $(BUILD)/$(1)/eco.done
 
 $(BUILD)/$(1)/eco.inputs: FORCE $(BUILD)/$(1)/route.done
-	$$(call record_inputs,$(BUILD)/$(1)/route.done flow/common/eco.tcl flow/common/extract.tcl $(wildcard flow/$(1)/eco_before.tcl flow/$(1)/eco_after.tcl) $(if $(wildcard flow/$(1)/eco_after.tcl),flow/common/guides.tcl),)
+	$$(call record_inputs,$(BUILD)/$(1)/route.done flow/common/eco.tcl flow/common/eco_procs.tcl flow/common/eco_route.tcl flow/common/extract.tcl $(wildcard flow/$(1)/eco_before.tcl flow/$(1)/eco_after.tcl) $(if $(wildcard flow/$(1)/eco_after.tcl),flow/common/guides.tcl),)
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.inputs
 	@echo "eco-$(1): started $$$$(date +%T)"

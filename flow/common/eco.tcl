@@ -169,71 +169,18 @@ global_route -end_incremental -allow_congestion \
 # Route the changed nets
 # The router takes up only nets without wires in its first three iterations, and later iterations
 # rip up the nets next to each marker, so a few untouched nets are routed again as well (47 beside
-# 155 changed nets in a trial on the partition). A pin of an untouched net can be left without an access
-# point next to a new cell (DRT-1231), and that net then loses its wires as well and the router runs
-# again.
+# 155 changed nets in a trial on the partition). Each attempt runs in a session of its own, which
+# also fills and checks the rows and writes the database (eco_procs.tcl, eco_route.tcl).
 if {![llength $changed]} {
     puts "eco: no net changed, so the router is not run"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 } else {
-    # Lift the spacing rule of the clock nets
-    # The router reads the clock wires that taper at their pins with the doubled spacing of the
-    # rule, so it finds markers against the rails that the routed database does not have (114 on M1
-    # and M2 in the partition). Repairing them rerouted core_clk without its port (DRT-0206). The
-    # ECO changes no clock net, so the rule is lifted while the router runs and set back after it.
-    set ruled {}
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            lappend ruled $net [$net getNonDefaultRule]
-            $net setNonDefaultRule NULL
-        }
-    }
-
-    set started [clock seconds]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-        if {![llength $pins] || $attempt == 3} {
-            error $message
-        }
-        foreach {match pin} $pins {
-            set split [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            if {$inst ne "NULL"} {
-                set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            } else {
-                set net [[$block findBTerm $pin] getNet]
-            }
-            puts "eco: $pin has no access point, net [$net getName] loses its wires"
-            lappend changed [$net getName]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    set violations [drt::detailed_route_num_drvs]
-    puts "eco: detailed route took [expr {([clock seconds] - $started) / 60}] min in $attempt runs,\
-        $violations violations"
-    foreach {net rule} $ruled {
-        $net setNonDefaultRule $rule
-    }
-    set changed_file [open $::env(REPORTS_DIR)/eco_changed_nets.txt w]
-    puts $changed_file [join $changed \n]
-    close $changed_file
-    if {$violations > 0 || ![design_is_routed]} {
-        utl::error FLW 70 "eco: the route left $violations violations or unrouted nets"
-    }
+    source $::env(PROJECT_ROOT)/flow/common/eco_procs.tcl
+    route_changed_nets 5_4_eco $changed {}
 }
-
-# Fill and check the rows
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Time the repaired design
 extract after $::env(RESULTS_DIR)/5_route.odb

@@ -211,29 +211,11 @@ foreach net $long_nets {
 }
 
 # Route the changed nets
-# The clock nets' spacing rule is lifted while the router runs, as in the ECO before this one.
-set ruled {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && $rule ne $wide_rule} {
-        lappend ruled $net $rule
-        $net setNonDefaultRule NULL
-    }
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_slow_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-foreach {net rule} $ruled {
-    $net setNonDefaultRule $rule
-}
-if {$violations > 0 || ![design_is_routed]} {
-    utl::error FLW 76 "eco at the slow corner: the route left $violations violations or unrouted nets"
-}
-
-# Fill and check the rows
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The clock nets' spacing rule is lifted while the router runs, as in the ECO before this one; the long
+# nets keep their wide rule. The route runs in sessions of its own, which also fill and check the rows
+# and write the database (eco_procs.tcl).
+source $::env(PROJECT_ROOT)/flow/common/eco_procs.tcl
+route_changed_nets 5_5_eco_slow $changed [$wide_rule getName]
 
 # Time the repaired design
 extract after $::env(RESULTS_DIR)/5_route.odb

@@ -254,7 +254,7 @@ The tile is fed from VDD and VSS bumps on a 50 um square grid. The bump in colum
 ECO at the routed database
 --------------------------
 
-``make final-LEVEL`` runs an ECO stage on each level's routed database before the final views. It reads its own extraction, repairs slews with a 15% margin and, when setup is below zero, setup to 5 ps above it by threshold swaps, sizing and buffers, and routes only the nets that changed. At the top it leaves paths into the control registers out, for the reason given under Clock trees.
+``make final-LEVEL`` runs an ECO stage on each level's routed database before the final views. It reads its own extraction, repairs slews with a 15% margin and, when setup is below zero, setup to 5 ps above it by threshold swaps, sizing and buffers, and routes only the nets that changed. At the top it leaves paths into the control registers out, for the reason given under Clock trees. The changed nets are routed in an OpenROAD session of their own, and a route that stops on a pin without an access point (DRT-1231) or ends with markers gives the nets concerned to a new session, up to four. A second detailed route in one session keeps the router's design from the first: in tile-route-7 it ended on 28 shorts, each between a changed net and an untouched one, which a new session on the same database routed clean.
 
 The top then runs a pass with the slow corner alone, in which the control clock's latency is its own and every path can be repaired. It reads the sign-off constraints after its extraction, because the port budgets count from a reference register that the constraints pick by its arrival when they are read, and repairs setup on every path to 25 ps. It then looks for data nets over the slew limit with a straight run of more than 120 um. Each such net gets a driver of at least ``BUFx12f``, its guide segments below M6 that are longer than 120 um move to M6 or M7, and it is routed with the non-default rule ``LONG_DATA``, which makes M6 and M7 wires three times as wide (96 nm), a third of the resistance per um. Such a net runs where no row can take a buffer, and its wire's resistance limits the slew more than its driver does. In tile-eco-2 two scan nets qualify, ``u_left_return/net22212`` and ``u_axi_regs/net22214``, with runs of 171.0 and 171.6 um through the 2.2 um between the south edge and ``u_rhs1``. The pass changed 28 nets and took setup at ``SS_EOL`` from -3.7 ps to +10.1 ps and the data pins over the slew limit from 2 to none.
 

@@ -38,8 +38,8 @@ proc route_changed_nets {name changed keep_rules} {
             set file [open $changed_file]
             set routed [llength [lsearch -all -inline -not -exact [split [read $file] \n] {}]]
             close $file
-            puts "eco route: $name, detailed route took [expr {([clock seconds] - $started) / 60}] min in $attempt\
-                sessions, 0 violations, $routed nets routed"
+            puts "eco route: $name, detailed route took [expr {([clock seconds] - $started) / 60}] min over $attempt\
+                attempts, 0 violations, $routed nets routed"
             return
         }
         if {$status ne "retry"} {

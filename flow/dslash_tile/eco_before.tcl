@@ -2,7 +2,7 @@
 
 # The incremental global router takes the database's guides back as its routes. The trunk guides that
 # the global-route stage widens to three cells came back disconnected, and the ECO's detailed route
-# stopped on DRT-0218 for 124 clock nets (run release-1.0). The trunk nets are routed and the ECO
+# stopped on DRT-0218 for 124 clock nets (run tile-route-7). The trunk nets are routed and the ECO
 # changes none of them, so their guides go back to one cell across before it starts.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc

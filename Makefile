@@ -42,6 +42,7 @@ help:
 	@echo "make cts-LEVEL, grt-LEVEL, route-LEVEL, eco-LEVEL, final-LEVEL   the stages after placement"
 	@echo "make handoff                  the hand-off views and reports in build/handoff, read back; test-handoff breaks each read-back"
 	@echo "make signoff                  rebuilds to GDS, runs every sign-off check, then the hand-off"
+	@echo "make input-hold               hold of the top's stream and AXI inputs at FF in each sign-off mode, on its clock-tree database"
 	@echo "make report-LEVEL             timing at SS_EOL, congestion, a layout picture and stage run times"
 	@echo "make pictures                 the routed layout pictures in doc/pictures, from both final databases"
 	@echo "make check-floorplan          floorplan and scan targets on the placed partition"
@@ -227,6 +228,17 @@ clean-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Hold of the top's stream and AXI inputs at the fast corner in each sign-off mode, on the clock-tree
+# database (INPUT_HOLD_ODB for another); it reads the database as it stands and never starts the flow
+INPUT_HOLD_ODB ?= $(BUILD)/dslash_tile/cts.odb
+.PHONY: input-hold
+input-hold:
+	@for mode in func shift; do \
+	  $(call orfs,dslash_tile,run RUN_SCRIPT=$(CURDIR)/scripts/report/input_hold.tcl RUN_LOG_NAME_STEM=input_hold_$$mode \
+	    CORNERS=fast INPUT_HOLD_ODB=$(abspath $(INPUT_HOLD_ODB)) INPUT_HOLD_MODE=$$mode) > /dev/null || exit 1; \
+	  grep "^input hold:" $(call logs,dslash_tile)/input_hold_$$mode.log; \
+	done
 
 # Partition abstract for the top
 # The views come from the routed partition. PARTITION_VIEWS_FROM=place takes them from the placed

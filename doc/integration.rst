@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-The tile ``dslash_tile`` is an L-shaped block that you place 48 times on the chip, each time with its notch around one router. It contains four copies of the partition ``dslash_rhs`` and the hub between them, and it takes clock, resets, scan and power from you. The formats, rules and registers are in the Interface page, and the units, floorplan and derivations in the Specification. Each figure below names the run that measured it. Partition figures come from rhs-route-6, and top figures from tile-eco-2, the slow-corner ECO on the routed top of tile-route-6, with rhs-route-6's partition inside it.
+The tile ``dslash_tile`` is an L-shaped block that you place 48 times on the chip, each time with its notch around one router. It contains four copies of the partition ``dslash_rhs`` and the hub between them, and it takes clock, resets, scan and power from you. The formats, rules and registers are in the Interface page, and the units, floorplan and derivations in the Specification. Each figure below names the run that measured it. Every figure comes from tile-route-8, the closing run of release 1.0: one ``make signoff`` from a fresh clone at commit 1ad7ae8, which built both levels from synthesis. Its partition repeats rhs-route-6 (the same final netlist and sign-off figures).
 
-The design is not signed off. ``signoff run`` gives SIGNOFF PASS at both levels in these runs, but two of the project's own scripts still fail at the top, the clock-layer share and flat setup across the hierarchy (see Known weaknesses). A first ``make signoff`` of the current flow from a fresh clone (tile-route-7) stopped in the top's ECO on 28 routing shorts, so no later top than tile-eco-2 has been built to its final views.
+``signoff run`` gives SIGNOFF PASS at both levels in that run, with and without the release bars, and the project's own scripts pass on its final databases: the clock-layer share, flat timing across the hierarchy at the slow and fast corners, the threshold-voltage share, the four-state simulation and the scan shift through every chain.
 
 Outline and pins
 ----------------
@@ -11,18 +11,18 @@ Outline and pins
 =============================== ======================================== ============
 Item                            As built                                 Run
 =============================== ======================================== ============
-bounding box                    522.72 x 365.04 um (190,814 um2)         tile-eco-2
-core                            518.4 x 360.72 um, 2.16 um margin        tile-eco-2
-notch                           172.8 x 144.72 um (25,008 um2)           tile-eco-2
-notch corner                    (349.92, 220.32) um                      tile-eco-2
-area of the L                   165,806 um2                              tile-eco-2
-partition outline               166.08 x 174.96 um (29,057 um2)          rhs-route-6
-channels between partitions     10 um                                    tile-eco-2
+bounding box                    522.72 x 365.04 um (190,814 um2)         tile-route-8
+core                            518.4 x 360.72 um, 2.16 um margin        tile-route-8
+notch                           172.8 x 144.72 um (25,008 um2)           tile-route-8
+notch corner                    (349.92, 220.32) um                      tile-route-8
+area of the L                   165,806 um2                              tile-route-8
+partition outline               166.08 x 174.96 um (29,057 um2)          tile-route-8
+channels between partitions     10 um                                    tile-route-8
 =============================== ======================================== ============
 
 Coordinates are counted from the lower left corner of the box. You place the tile with the router in the notch, abutting the notch's west edge (x = 349.92 um) and south edge (y = 220.32 um). The four partitions fill the lower row and the upper left slot, and the hub fills the upper middle slot and the 43.2 um strip between the lower right partition and the notch.
 
-The link (``lnk_``) and vector (``vec_``) ports are on the notch's west edge, on M4, and the credits (``crd_``) and results (``res_``) on the notch's south edge, on M5. Both rows of pins have a pitch of 0.192 um and start 4 um from the notch's corner, in the order of the table below, which is the router's pin order. The AXI4-Lite port is on the south edge at the mouth of the left vertical channel, and ``core_clk``, both resets, ``ctrl_phase`` and the scan ports at the mouth of the right one, all on M5 at a pitch of 0.096 um. Each row of the table runs from the lowest bit to the highest, and the rows of an edge are in order along it. The table was read from tile-eco-2's final database.
+The link (``lnk_``) and vector (``vec_``) ports are on the notch's west edge, on M4, and the credits (``crd_``) and results (``res_``) on the notch's south edge, on M5. Both rows of pins have a pitch of 0.192 um and start 4 um from the notch's corner, in the order of the table below, which is the router's pin order. The AXI4-Lite port is on the south edge at the mouth of the left vertical channel, and ``core_clk``, both resets, ``ctrl_phase`` and the scan ports at the mouth of the right one, all on M5 at a pitch of 0.096 um. Each row of the table runs from the lowest bit to the highest, and the rows of an edge are in order along it. The table was read from tile-route-8's final database.
 
 .. include:: pin_table.rst
 
@@ -33,14 +33,14 @@ Clock
 
 You supply ``core_clk`` at 1.1 GHz (909 ps), or at up to 100 MHz for scan shift. The tile makes ``ctrl_clk`` itself with a clock gate that passes every second edge, and marks those edges on ``ctrl_phase``, which is timed on ``core_clk``. Your AXI4-Lite master must use the same edges. Clock it from ``core_clk`` and act only in cycles that ``ctrl_phase`` marks, or derive its clock from ``core_clk`` with ``ctrl_phase`` as the enable.
 
-The port budgets count from the mean clock arrival at the tile's port registers, so that mean is the insertion that your clock tree must balance the router's registers against. Sign-off measured it behind the ``core_clk`` port of tile-eco-2.
+The port budgets count from the mean clock arrival at the tile's port registers, so that mean is the insertion that your clock tree must balance the router's registers against. Sign-off measured it behind the ``core_clk`` port of tile-route-8.
 
 ============ ============== ============== ====================== ===================================
 Corner       core_clk mean  ctrl_clk mean  spread, core / control Liberty clock tree path, min / max
 ============ ============== ============== ====================== ===================================
-``SS_EOL``   557.3 ps       555.4 ps       37.1 / 64.5 ps         493.5 / 611.6 ps
-TT           389.2 ps       387.7 ps       27.3 / 48.3 ps         346.5 / 431.9 ps
-FF           314.8 ps       313.1 ps       22.7 / 41.3 ps         280.7 / 352.0 ps
+``SS_EOL``   560.4 ps       551.0 ps       40.8 / 62.9 ps         487.3 / 608.3 ps
+TT           391.7 ps       385.9 ps       30.1 / 47.4 ps         343.7 / 429.3 ps
+FF           316.9 ps       312.3 ps       25.5 / 40.8 ps         279.4 / 350.8 ps
 ============ ============== ============== ====================== ===================================
 
 The spread is the largest distance of a port register from its clock's mean, against a limit of 45.45 ps for ``core_clk`` and 90.9 ps for ``ctrl_clk`` (5% of each period). The last column is the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the hand-off Liberty views. If you time the tile from those views, their arcs already hold the insertion.
@@ -78,27 +78,27 @@ A budget is the time that the path outside the tile may take, counted from the m
      -
      - ``core_clk`` at the pin
 
-Every minimum input and output delay is 0 ps. The reset budget counts from the clock edge at the ``core_clk`` pin, and the path from a reset pin to its synchronizer's first stage is held within one core period, with no hold requirement. In func mode ``scan_en`` and ``scan_mode`` are held at 0 and ``scan_in`` and ``scan_out`` are not timed, so the scan budgets apply in shift mode. Inside the tile, tile-eco-2 meets every budget at sign-off, with +10.1 ps on the worst path (``vec_data[105]`` to ``u_vector_distribution/completed[0]``) at ``SS_EOL``. The hand-off's timing reports give the worst paths of every corner and mode.
+Every minimum input and output delay is 0 ps. The reset budget counts from the clock edge at the ``core_clk`` pin, and the path from a reset pin to its synchronizer's first stage is held within one core period, with no hold requirement. In func mode ``scan_en`` and ``scan_mode`` are held at 0 and ``scan_in`` and ``scan_out`` are not timed, so the scan budgets apply in shift mode. Inside the tile, tile-route-8 meets every budget at sign-off, with +20.8 ps on the worst path (``vec_valid`` to the enable of the clock gate ``u_vector_distribution/_1052_``) at ``SS_EOL``. The hand-off's timing reports give the worst paths of every corner and mode.
 
 Power and IR drop
 -----------------
 
-The tile draws 247.2 mW at ``SS_EOL`` in the sign-off workload (two output planes at full rate, 47.8 us), which is 392 mA at 0.63 V (tile-eco-2). Of this, 240.9 mW is in the four partitions, at 55.6 mW each from their own workload run (rhs-route-6), and in the four link SRAMs, and 6.3 mW in the top's own cells. The SRAM figures are estimates, because the kit gives the SRAMs no power model. Sign-off takes 2.5 mW for each of the partitions' 32 ``fakeram_256x128`` and 1.5 mW for each of the top's four ``fakeram_256x64``.
+The tile draws 247.2 mW at ``SS_EOL`` in the sign-off workload (two output planes at full rate, 47.8 us), which is 392 mA at 0.63 V (tile-route-8). Of this, 240.9 mW is in the four partitions, at 55.6 mW each from their own workload run, and in the four link SRAMs, and 6.3 mW in the top's own cells. The SRAM figures are estimates, because the kit gives the SRAMs no power model. Sign-off takes 2.5 mW for each of the partitions' 32 ``fakeram_256x128`` and 1.5 mW for each of the top's four ``fakeram_256x64``.
 
 The static IR-drop limit is 2% of the supply on each rail. It is split between the levels, because their drops add. A partition may lose 0.6%, fed at its M6 supply pins, and the top 1.4%, fed at the bumps with each partition loaded at its pins.
 
 ============ ============================ ============================ ======== =============
 Level        VDD                          VSS                          Limit    Run
 ============ ============================ ============================ ======== =============
-partition    0.24% (1.54 mV)              0.28% (1.74 mV)              0.6%     rhs-route-6
-top          1.27% (8.01 mV), in u_rhs1   1.36% (8.55 mV), in u_rhs2   1.4%     tile-eco-2
+partition    0.24% (1.54 mV)              0.28% (1.74 mV)              0.6%     tile-route-8
+top          1.27% (8.01 mV), in u_rhs1   1.36% (8.55 mV), in u_rhs2   1.4%     tile-route-8
 together     1.52%                        1.63%                        2%
 ============ ============================ ============================ ======== =============
 
 Bumps
 -----
 
-The tile is fed from VDD and VSS bumps on a 50 um grid. The bump in column i and row j, counted from 0 at the lower left corner of the box, is centered at (25 + 50i, 25 + 50j) um. It is VDD when i + j is even and VSS when it is odd. The nine grid points in the notch have no bump, which leaves 61 bumps, 31 VDD and 30 VSS, at about 12.7 mA each in the workload above. Each bump lands on an M9 pad 16 um square. The IR drop above was taken with each rail fed at five points along each of its M9 straps under each pad, 465 points for VDD and 450 for VSS (tile-eco-2).
+The tile is fed from VDD and VSS bumps on a 50 um grid. The bump in column i and row j, counted from 0 at the lower left corner of the box, is centered at (25 + 50i, 25 + 50j) um. It is VDD when i + j is even and VSS when it is odd. The nine grid points in the notch have no bump, which leaves 61 bumps, 31 VDD and 30 VSS, at about 12.7 mA each in the workload above. Each bump lands on an M9 pad 16 um square. The IR drop above was taken with each rail fed at five points along each of its M9 straps under each pad, 465 points for VDD and 450 for VSS (tile-route-8).
 
 ========== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 y (um)     25    75    125   175   225   275   325   375   425   475
@@ -143,12 +143,12 @@ Router rules and throughput
 - Send every word of plane p, for all four right-hand sides, before any word of plane p + 1.
 - Hold ``res_ready`` low as long as you need. The tile stops starting sites and loses no result.
 
-With a vector source that sends a word per cycle when allowed, a link source at the rate rule with a 900-cycle round trip and ``res_ready`` held at 1, the tile gives one result per right-hand side every 72.03 cycles over two output planes, against the limit of 75.78 cycles (the workload run of ``signoff run`` at both levels, rhs-route-6 and tile-eco-2).
+With a vector source that sends a word per cycle when allowed, a link source at the rate rule with a 900-cycle round trip and ``res_ready`` held at 1, the tile gives one result per right-hand side every 72.03 cycles over two output planes, against the limit of 75.78 cycles (the workload run of ``signoff run`` at both levels, tile-route-8).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff`` from the final databases, copies the reports of each level's closing ``signoff run`` beside them, reads every view back and lists each file in ``manifest.csv``. It never starts the flow, so you run it after ``make final-dslash_tile`` and both sign-off runs, as ``make signoff`` does. A missing database, view or report fails it, and ``make test-handoff`` shows each read-back failing on a broken view. The hand-off of tile-eco-2 was written at commit d02f4c3, with no local changes. Its copy of the top's ``report.json`` is that of the first sign-off run, which failed only the check that compares the figures with the run table. The run repeated with ``--record`` on the same databases gave SIGNOFF PASS.
+``make handoff`` writes the views of both levels into ``build/handoff`` from the final databases, copies the reports of each level's closing ``signoff run`` beside them, reads every view back and lists each file in ``manifest.csv``. It never starts the flow, so you run it after ``make final-dslash_tile`` and both sign-off runs, as ``make signoff`` does. A missing database, view or report fails it, and ``make test-handoff`` shows each read-back failing on a broken view. The hand-off of tile-route-8 was written by ``make signoff`` from a clone at commit 1ad7ae8 (with later commits that change no input of a stage) and copies the reports of that run's ``signoff run`` at each level, which gave SIGNOFF PASS at both.
 
 .. list-table::
    :header-rows: 1
@@ -185,12 +185,11 @@ Each read-back must print its PASS line. A fresh OpenROAD session reads the kit'
 Known weaknesses
 ----------------
 
-- The top's clock above the leaf level has 87.66% of its 5,195 um on M6 and M7, against the 90% that the Specification asks for (tile-eco-2). Of the 641 um below M6, 499 um lie in segments that end within 1 um of a pin, where the detailed router leaves the lifted guides for M4 and M5.
-- Flat setup across the hierarchy misses by 6.0 ps at ``SS_EOL`` on eight paths from ``vec_data`` and ``vec_valid`` into ``u_vector_distribution/completed[0]`` to ``[3]`` and a clock gate's enable (tile-eco-2). The top alone has +10.1 ps on them, and flat timing counts the port budget from a reference register 16 ps later. The flow now gives the completed flags the counters' useful-skew step, which tile-eco-2 was built without.
-- Hold margins are small. The partition has +5.3 ps at FF (rhs-route-6) and the top +3.3 ps (tile-eco-2), both on scan paths, and flat hold is +3.3 ps (tile-eco-2).
-- Two scan nets run 171 um through the 2.2 um between the south edge and ``u_rhs1``, where no row takes a buffer. They meet the 110 ps slew limit only because the slow-corner ECO drives them with BUFx12f or larger buffers and routes them on M6 and M7 at three times the width (rule ``LONG_DATA``). A later change that reroutes them with the incremental global router puts them back on M2, at about 250 ps (tile-route-6).
+- Margins are thin (tile-route-8). Hold at FF is +5.3 ps in the partition (a scan path) and +7.0 ps at the top, and flat timing across the hierarchy gives +8.7 ps of setup at ``SS_EOL`` and +5.3 ps of hold at FF. The top's ``core_clk`` port registers spread 40.8 ps from their mean against the 45.45 ps that the port budgets allow.
+- The top's clock above the leaf level has 90.56% of its 5,099 um on M6 and M7 (tile-route-8), just above the 90% that the Specification asks for. It gets there because the global-route stage widens the trunk's guides, which the ECO narrows again before its own route.
+- Two scan nets run 171 um through the 2.2 um between the south edge and ``u_rhs1``, where no row takes a buffer. They meet the 110 ps slew limit only because the slow-corner ECO drives them with BUFx12f or larger buffers and routes them on M6 and M7 at three times the width (rule ``LONG_DATA``). A later change that reroutes them with the incremental global router puts them back on M2, at about 250 ps (tile-route-6, and tile-route-8 after its two-corner ECO, before the slow-corner pass).
 - The SRAMs have typical-only timing views and no power model. Their paths carry a 10% derate instead of 5%, and their power and the IR drop are estimates.
-- At the top 2 of 30 mutants and 2 of 20 in control logic survive (tile-eco-2), and in the partition 2 of 30 and 5 of 20 (rhs-route-6). The Verification page gives the reason for each from the RTL, which is an argument and not a proof.
+- At the top 2 of 30 mutants and 2 of 20 in control logic survive, and in the partition 2 of 30 and 5 of 20 (tile-route-8). The Verification page gives the reason for each from the RTL, which is an argument and not a proof.
 - The hand-off LEF's SIZE is the bounding box of the L, because LEF has no other form and the kit has no OVERLAP layer. A placer that checks overlaps by SIZE alone reports the router as overlapping the tile.
 
 Some checks were not made. The IR drop is static only, and neither dynamic drop nor current density was analyzed. The DRC deck ran on 393 of the top's 1,961 windows and 62 of the partition's 306, and the kit has no antenna rules. LVS traced the metal to the cells' pins, because the kit has no LVS deck, and extracted no device.

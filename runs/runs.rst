@@ -226,3 +226,13 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - partition 0; top 0 after detailed route, 28 shorts after the ECO's route
      - partition 4,437.1 um2; top ``-``
      - :doc:`tile-route-7`
+   * - tile-route-8
+     - both
+     - ``make signoff`` from a fresh clone at 1ad7ae8 (release 1.0): both levels to GDS with the ECO stage, SIGNOFF PASS at both levels with and without ``--release``, every project script passes
+     - partition +18.6; top +20.8; flat +8.7
+     - 0
+     - partition +5.3 (FF); top +7.0 (FF); flat +5.3
+     - 0
+     - 0 (router and deck) at both levels
+     - partition 4,437.1 um2; top 3,059.4 um2 of its 23,739 cells
+     - :doc:`tile-route-8`

@@ -1,29 +1,29 @@
 name,figure,value
 dslash_rhs,bench_cycles_per_result,72.03
-dslash_rhs,cell_area_um2,4458.78
+dslash_rhs,cell_area_um2,4437.12
 dslash_rhs,core_area_um2,27597.6
 dslash_rhs,die_area_um2,29057.4
 dslash_rhs,excepted_endpoints,0
 dslash_rhs,exceptions,4
-dslash_rhs,hold_slack_ns,0.014671
+dslash_rhs,hold_slack_ns,0.005305
 dslash_rhs,period_ns,0.909
-dslash_rhs,power_mw,55.6656
-dslash_rhs,setup_slack_ns,0.013012
+dslash_rhs,power_mw,55.6209
+dslash_rhs,setup_slack_ns,0.018632
 dslash_rhs,synth_cells,27809
 dslash_rhs,timed_endpoints,12852
-dslash_rhs,wire_length_um,260075
+dslash_rhs,wire_length_um,260216
 dslash_tile,bench_cycles_per_result,72.03
-dslash_tile,cell_area_um2,3068.97
+dslash_tile,cell_area_um2,3059.42
 dslash_tile,core_area_um2,186997
 dslash_tile,die_area_um2,190814
 dslash_tile,excepted_endpoints,39
 dslash_tile,exceptions,11
-dslash_tile,hold_slack_ns,0.00332
+dslash_tile,hold_slack_ns,0.007017
 dslash_tile,max_delays_ns,0.909
 dslash_tile,multicycles,3
 dslash_tile,period_ns,0.909
-dslash_tile,power_mw,247.215
-dslash_tile,setup_slack_ns,0.0101
+dslash_tile,power_mw,247.206
+dslash_tile,setup_slack_ns,0.020803
 dslash_tile,synth_cells,10336
 dslash_tile,timed_endpoints,16141
-dslash_tile,wire_length_um,261381
+dslash_tile,wire_length_um,261054

@@ -172,6 +172,6 @@ Not done
 --------
 
 - The flow mode's hold margins stay (see above). The AXI margin's reason in the constraints still names shift-mode hold, which shift mode no longer times; changing the constraints rebuilds the top from synthesis, so the comment was left for the next change to the top.
-- ``runs/signoff.csv`` held tile-eco-2's figures for the top during this run; the record check passed within its 2% bounds.
+- ``runs/signoff.csv`` held the figures of earlier runs during this run, and the record check passed within its 2% bounds. ``signoff run --record`` at each level on this run's databases then wrote this run's figures into it (both SIGNOFF PASS, the record check not applicable while recording).
 
 The layout picture, ``runs/pictures/tile-route-8.png``, is of the final top.

@@ -89,13 +89,6 @@ set stream_inputs [get_ports -filter "direction == input" {lnk_* vec_* res_*}]
 set stream_outputs [get_ports -filter "direction == output" {crd_* vec_* res_* ctrl_phase}]
 set_input_delay {*}$core_outside -max 360 $stream_inputs
 set_input_delay {*}$core_outside -min 0 $stream_inputs
-if {$sdc_mode eq "flow"} {
-    # Flat timing counts the port budgets from the mean clock arrival over the registers of both
-    # levels, which sat 31 to 45 ps ahead of the top's own mean (run tile-route-2, FF and SS_EOL), so
-    # stream inputs into top registers missed hold there by up to 15.2 ps while the top alone passed.
-    # The flow repairs their hold with that difference as a margin.
-    set_input_delay {*}$core_outside -min -35 $stream_inputs
-}
 set_output_delay {*}$core_outside -max 360 $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
@@ -110,13 +103,6 @@ set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
 set_input_delay {*}$axi_outside -max 1000 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
-if {$sdc_mode eq "flow"} {
-    # Shift mode times the AXI inputs from core_clk's mean arrival, and the control registers that take
-    # them stand behind the divider, up to 45 ps later than that mean (run tile-route-2, shift hold down
-    # to -44.5 ps at FF on 20 inputs). The flow times them against the control clock only, so it
-    # repairs their hold with a margin that covers the shift mode.
-    set_input_delay {*}$axi_outside -min -70 $axi_inputs
-}
 set_output_delay {*}$axi_outside -max 1000 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 

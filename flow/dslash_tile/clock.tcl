@@ -9,11 +9,8 @@ source $::env(PROJECT_ROOT)/flow/common/sram_clock.tcl
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
 
-# Read the constraints against the built tree
-# Port budgets count from the registers' mean clock arrival, which exists only once the tree is
-# built, so the constraints are read again before timing repair. ORFS has unset SDC_FILE by now.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+# Time the built tree
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Feed the control clock divider
@@ -166,6 +163,17 @@ dict for {net iterms} $skew_pins {
 }
 estimate_parasitics -placement
 
+# Read the constraints against the finished tree
+# Port budgets count from a register near the mean clock arrival, and the constraints pick that
+# register when they are read. Read before the edits above, they took a link staging register that
+# the partitions' pin buffers and the port buffers then left 19 ps after the mean at FF and 38 ps
+# at SS_EOL (run tile-route-8), so the flow timed the stream inputs later than sign-off does. They
+# are read once, here, because a port's referenced input delay cannot be replaced in a session.
+# ORFS has unset SDC_FILE by now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
 # Repair setup and hold against the tree
 # The 256 link inputs and the scan paths need about 4,500 hold buffers, more than the default cap of a
 # fifth of the design's cells.
@@ -178,7 +186,21 @@ estimate_parasitics -placement
 # at a time, sees missing. With ctrl_clk left out of both passes, the AXI paths read -270.6 ps at
 # global route with the slow corner alone, behind a chain of 13 wire buffers.
 source $::env(BLOCK_FLOW)/control_paths.tcl
-repair_timing_helper -max_buffer_percent 50
+repair_timing_helper -setup -max_buffer_percent 50
+
+# Repair hold with the library's hold cells
+# The don't-use list takes every xp cell, the hold cells HB1xp67 to HB4xp67 among them, so hold
+# repair built chains of BUFx2: 7,336 hold buffers at the clock tree in run tile-route-8. The RVT and
+# LVT hold cells are freed for this repair alone, and buffer pruning, which hides them from the
+# resizer, is lifted for it. HB4xp67 (RVT) gives about 38 ps at FF where BUFx2 gives 17 ps. Driving
+# one pin, its output edge is about 53 ps at SS_EOL, half the data transition limit, and later slew
+# repair and sign-off hold it to that limit like any other cell.
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
+set_opt_config -disable_buffer_pruning true
+repair_timing_helper -hold -max_buffer_percent 50
+set_opt_config -disable_buffer_pruning false
+set_dont_use $hold_cells
 leave_out_control_setup
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_buffer_percent 50 -verbose
 take_in_control_setup

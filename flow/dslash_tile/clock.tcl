@@ -93,6 +93,10 @@ foreach partition [get_cells -filter "ref_name == dslash_rhs" u_rhs*] {
     }
 }
 
+# Order the scan chains by leaf clock net
+source $::env(BLOCK_FLOW)/scan_order.tcl
+estimate_parasitics -placement
+
 # Buffer the scan mode port
 # The placer's port buffering passes over inputs under case analysis, and the flow holds scan_mode at
 # 0, so the port drove the four partitions, the control clock gate and the reset bypasses on one
@@ -175,8 +179,8 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold against the tree
-# The 256 link inputs and the scan paths need about 4,500 hold buffers, more than the default cap of a
-# fifth of the design's cells.
+# New buffers may reach half the design's cells, not a fifth, which the hold chains of BUFx2 on the
+# link inputs and the scan paths once needed.
 # The repair runs in two passes. With the slow and fast corners loaded together, the divided control
 # clock takes its latency up to the divider from the fast corner at the slow one as well, so paths
 # into the control registers read up to 165 ps worse than with the slow corner alone (run

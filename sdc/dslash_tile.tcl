@@ -62,10 +62,12 @@ if {$sdc_mode eq "func"} {
 source build/kit/transition_limits.tcl
 
 # Fanout in the flow
-# Repair splits nets above 20 loads. A 63-load operand select in a lane had a routed slew of 173 ps,
-# half again the global-route estimate, because its detours are not in the estimate.
+# Repair splits nets above 40 loads. At 20, placement repair split the hub's wide enables and selects
+# (513 loads on the link buffer's row select, 209 on each result FIFO's write enable) into about 380
+# more buffers than at 40 (trial on run tile-route-8's floorplan). Slew repair after routing and
+# sign-off still hold every routed edge to the transition limit.
 if {$sdc_mode eq "flow"} {
-    set_max_fanout 20 [current_design]
+    set_max_fanout 40 [current_design]
 }
 
 # On-chip variation

@@ -202,7 +202,29 @@ repair_timing_helper -setup -max_buffer_percent 50
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 set_opt_config -disable_buffer_pruning true
-repair_timing_helper -hold -max_buffer_percent 50
+
+# Find the scan paths within one leaf
+# A scan input fed by a flop on its own leaf clock net has 10 to 15 ps of hold at FF before any
+# repair (clock to output, less hold time and uncertainty), and routing moved scan paths by 3 ps or
+# less in 95 of 100 (run tile-route-8, hold at FF from the clock tree to sign-off). These inputs
+# are repaired to 5 ps, the floor that sign-off must keep, and every other path to 15 ps, which
+# covers what routing moves elsewhere.
+set leaf_scan_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [scan_order_source [[$inst findITerm SI] getNet]] kind source
+    if {$kind eq "pin" && [[$source getMTerm] getName] eq "QN"
+            && [[[$source getInst] findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+        lappend leaf_scan_inputs [get_pins [$inst getName]/SI]
+    }
+}
+puts "hold: [llength $leaf_scan_inputs] scan inputs fed from their own leaf"
+set_false_path -hold -to $leaf_scan_inputs
+repair_timing -hold -hold_margin 15 -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 50 -verbose
+unset_path_exceptions -hold -to $leaf_scan_inputs
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 50 -verbose
 set_opt_config -disable_buffer_pruning false
 set_dont_use $hold_cells
 leave_out_control_setup

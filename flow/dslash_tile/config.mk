@@ -36,7 +36,10 @@ export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 5 ps after global routing and in the ECO, the floor that sign-off keeps. The
+# clock tree stage repairs most paths to 15 ps (see clock.tcl).
+export HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
 # The flow's setup repair works to 20 ps above zero. At global route it left the vector tag's paths
 # into the vector distribution's counters at +0.1 ps, and sign-off read them at -9.2 ps on the
 # extracted routes (run tile-route-4). The margin is a flow setting; the sign-off target stays 0.

@@ -1,7 +1,20 @@
 # dslash_tile after global routing
 
-# Repair slews on the global routes, as at the partition
-source $::env(PROJECT_ROOT)/flow/common/grt_slew.tcl
+# Repair slews on the global routes
+# The partition repairs them in two more rounds with a 25% margin, for the gap between the global
+# routes and extraction that its stock repair left in run tile-route-2. At the top that margin
+# inserted 657 buffers where one pin was over the limit (run tile-route-11, first global route),
+# and the ECO now repairs slews on the extracted routes with a margin of its own, so the top
+# repairs once more with the stock 10% margin.
+estimate_parasitics -global_routing
+puts "grt after: [sta::max_slew_violation_count] slew violations on the global routes"
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew.rpt
+estimate_parasitics -global_routing
+puts "grt after: [sta::max_slew_violation_count] slew violations remain on the global routes"
+report_check_types -max_slew -violators
 
 # Repair setup once more on the repaired routes
 # The slew repair's buffers come after the stock timing repair, which times every path. This pass

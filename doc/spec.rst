@@ -173,7 +173,11 @@ The buffers of the AXI4-Lite, reset and scan ports move beside their pins at the
 
 The vector tag's 40 site and plane counters and the four ``completed`` flags of ``u_vector_distribution`` sit on an early branch of the tree, well ahead of the register that the port budget counts from. Two ``BUFx12f`` buffers in series ahead of their clock pins, about 36 ps at ``SS_EOL``, move them toward that mean and inside the port-register window of 45.45 ps.
 
-Setup and hold are then repaired against the built tree in two passes. The first times every path. The second leaves setup into ``ctrl_clk`` out, because with the slow and fast corners in one session the divided clock takes part of its latency from the fast corner and those paths read up to 165 ps too pessimistic. The same pass is repeated after the slew repair at global routing. Sign-off times one corner at a time and judges every path. In the flow, the hold between the two clocks is a minimum delay without clock latency, 110 ps from core to control and 80 ps from control to core, because the two-corner session gives the control clock a wrong latency there as well.
+The constraints are read again once the tree and these edits are done, because the port budgets count from a register near the mean clock arrival that the constraints pick when they are read. Read before the edits, they took a link staging register that ended 19 ps after the mean at FF and 38 ps after it at ``SS_EOL`` (tile-route-8), so the flow timed the stream inputs later than sign-off does.
+
+Setup and hold are then repaired against the built tree, setup in two passes. The first times every path. The second leaves setup into ``ctrl_clk`` out, because with the slow and fast corners in one session the divided clock takes part of its latency from the fast corner and those paths read up to 165 ps too pessimistic. The same pass is repeated after the slew repair at global routing. Sign-off times one corner at a time and judges every path.
+
+Hold is repaired between the two setup passes with the library's hold cells, ``HB1xp67`` to ``HB4xp67`` in RVT and LVT, which the flow's don't-use list otherwise bars with every other ``xp`` cell. ``HB4xp67`` (RVT) gives about 38 ps at FF where ``BUFx2`` gives 17 ps, and driving one pin its output edge is about 53 ps at ``SS_EOL``, half the data transition limit. The repair works to 15 ps above zero on every path but one kind: a scan input fed by a flip-flop on its own leaf clock net is repaired to 5 ps, the floor that sign-off keeps. Such a path has 10 to 15 ps of hold before any repair, the flip-flop's clock to output less its hold time and the uncertainty, and routing moved scan paths by 3 ps or less in 95 of 100 in tile-route-8. After global routing and in the ECO, hold is repaired to 5 ps on every path. At the top, global routing repairs slews once more with the stock 10% margin and leaves the rest to the ECO, which repairs them on its extraction. In the flow, the hold between the two clocks is a minimum delay without clock latency, 110 ps from core to control and 80 ps from control to core, because the two-corner session gives the control clock a wrong latency there as well.
 
 Modes
 ~~~~~
@@ -188,7 +192,7 @@ shift        ``core_clk`` at 10 ns, ``scan_mode`` = 1, ``scan_en`` = 1
 Scan
 ~~~~
 
-Every flip-flop is a scan flip-flop, and ``scan_en`` selects the shift path. Each partition has two chains, stitched by placement location from ``scan_in[k]`` to ``scan_out[k]``, 1,360 flip-flops each at ``LANES`` = 2 (2,720 registers in rhs-route-6). The ASAP7 scan flip-flop has only an inverted output, so every stage inverts. At the top, ``scan_in[2r+1:2r]`` and ``scan_out[2r+1:2r]`` serve ``u_rhs<r>``, and ``scan_in[9:8]`` and ``scan_out[9:8]`` carry the top's own two chains of 1,714 flip-flops each (3,428 registers in tile-route-8). The stitching orders the flip-flops by location within each clock domain, the larger domain first, so chain 8 is all ``core_clk`` and chain 9 passes from ``core_clk`` to the 75 ``ctrl_clk`` flip-flops through one lockup latch (``DLLx1``, clocked by the clock of the flip-flop before it). No chain ends on a flip-flop that takes its D from an input port, such as a reset synchronizer's first stage. Clock gates that synthesis infers take ``scan_en`` on their test enable, so every gated flip-flop shifts. In func mode the constraints hold ``scan_en`` at 0 and leave ``scan_in`` and ``scan_out`` untimed. Every scan flip-flop then takes D (its function is Q = SE ? SI : D), so no value on ``scan_in`` reaches a register, and ``scan_out`` is not sampled. Shift mode times both at 10 ns. A shift simulation returns its pattern through every chain of both final netlists, the two of the partition and the ten of the top (tile-route-8).
+Every flip-flop is a scan flip-flop, and ``scan_en`` selects the shift path. Each partition has two chains, stitched by placement location from ``scan_in[k]`` to ``scan_out[k]``, 1,360 flip-flops each at ``LANES`` = 2 (2,720 registers in rhs-route-6). The ASAP7 scan flip-flop has only an inverted output, so every stage inverts. At the top, ``scan_in[2r+1:2r]`` and ``scan_out[2r+1:2r]`` serve ``u_rhs<r>``, and ``scan_in[9:8]`` and ``scan_out[9:8]`` carry the top's own two chains of 1,714 flip-flops each (3,428 registers in tile-route-8). The stitching after placement orders the flip-flops by location within each clock domain, the larger domain first, so chain 8 is all ``core_clk`` and chain 9 passes from ``core_clk`` to the 75 ``ctrl_clk`` flip-flops through one lockup latch (``DLLx1``, clocked by the clock of the flip-flop before it). No chain ends on a flip-flop that takes its D from an input port, such as a reset synchronizer's first stage. At the top the chains are stitched again once the clock tree is built, with the same lengths, domains and lockup latch. The flip-flops of each domain are grouped by the leaf clock net on their clock pin, the groups follow a serpentine over their centres and the flip-flops of a group a serpentine of their own, so that neighbours in a chain share a leaf buffer. Stitched by location alone, neighbours hung on leaves up to 42 ps apart at FF, and hold repair spent 1,963 hold cells on the chains; ordered by leaf, 3,123 of the 3,428 scan inputs are fed from their own leaf (tile-route-11). Clock gates that synthesis infers take ``scan_en`` on their test enable, so every gated flip-flop shifts. In func mode the constraints hold ``scan_en`` at 0 and leave ``scan_in`` and ``scan_out`` untimed. Every scan flip-flop then takes D (its function is Q = SE ? SI : D), so no value on ``scan_in`` reaches a register, and ``scan_out`` is not sampled. Shift mode times both at 10 ns. A shift simulation returns its pattern through every chain of both final netlists, the two of the partition and the ten of the top (tile-route-8).
 
 Floorplan
 ---------
@@ -254,7 +258,7 @@ The tile is fed from VDD and VSS bumps on a 50 um square grid. The bump in colum
 ECO at the routed database
 --------------------------
 
-``make final-LEVEL`` runs an ECO stage on each level's routed database before the final views. It reads its own extraction, repairs slews with a 15% margin and, when setup is below zero, setup to 5 ps above it by threshold swaps, sizing and buffers, and routes only the nets that changed. At the top it leaves paths into the control registers out, for the reason given under Clock trees. The changed nets are routed in an OpenROAD session of their own, and a route that stops on a pin without an access point (DRT-1231) or ends with markers gives the nets concerned to a new session, up to four. A second detailed route in one session keeps the router's design from the first: in tile-route-7 it ended on 28 shorts, each between a changed net and an untouched one, which a new session on the same database routed clean.
+``make final-LEVEL`` runs an ECO stage on each level's routed database before the final views. It reads its own extraction, repairs slews with a 15% margin and, when setup is below zero, setup to 5 ps above it by threshold swaps, sizing and buffers, and routes only the nets that changed. At the top it also repairs hold to 5 ps. At the top it leaves paths into the control registers out, for the reason given under Clock trees. The changed nets are routed in an OpenROAD session of their own, and a route that stops on a pin without an access point (DRT-1231) or ends with markers gives the nets concerned to a new session, up to four. A second detailed route in one session keeps the router's design from the first: in tile-route-7 it ended on 28 shorts, each between a changed net and an untouched one, which a new session on the same database routed clean.
 
 The top then runs a pass with the slow corner alone, in which the control clock's latency is its own and every path can be repaired. It reads the sign-off constraints after its extraction, because the port budgets count from a reference register that the constraints pick by its arrival when they are read, and repairs setup on every path to 25 ps. It then looks for data nets over the slew limit with a straight run of more than 120 um. Each such net gets a driver of at least ``BUFx12f``, its guide segments below M6 that are longer than 120 um move to M6 or M7, and it is routed with the non-default rule ``LONG_DATA``, which makes M6 and M7 wires three times as wide (96 nm), a third of the resistance per um. Such a net runs where no row can take a buffer, and its wire's resistance limits the slew more than its driver does. In tile-route-8 two scan nets qualify, ``u_left_return/net22116`` and ``u_axi_regs/net22118``, with runs of 170.7 and 171.6 um through the 2.2 um between the south edge and ``u_rhs1``. The pass changed 44 nets and took setup at ``SS_EOL`` from -39.2 ps to +20.8 ps and the data pins over the slew limit from 2 to none.
 
@@ -325,10 +329,8 @@ ECO setup margin                        5 ps         on the ECO's own extraction
 slow-corner ECO setup margin, top       25 ps        flat timing's reference register arrives 16 ps after
                                                      sign-off's (611.5 against 595.4 ps, tile-route-6)
 flow hold margin, partition             20 ps        sign-off reads FF hold about 9 ps below the flow's estimate
-flow hold margin, top                   15 ps
-flow hold, stream inputs                -35 ps       flat timing's reference lies ahead of the top's own mean
-flow hold, AXI4-Lite inputs             -70 ps       shift mode timed them from the core clock's mean;
-                                                     it times no hold path from them in tile-route-8
+flow hold margin, top                   15 ps        at the clock tree, but 5 ps on scan inputs fed from
+                                                     their own leaf; 5 ps after global routing and in the ECO
 flow hold, core to control              110 ps       minimum delay without clock latency, flow only
 flow hold, control to core              80 ps        minimum delay without clock latency, flow only
 ======================================= ============ ===========================================================

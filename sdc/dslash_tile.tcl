@@ -105,6 +105,13 @@ set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
 set_input_delay {*}$axi_outside -max 1000 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
+if {$sdc_mode eq "flow"} {
+    # Shift mode times the AXI inputs from core_clk's mean arrival, and the control registers that take
+    # them stand behind the divider, later than that mean. The flow times them against the control
+    # clock only, so it repairs their hold with a margin that covers the shift mode: without one,
+    # sign-off's shift mode read -3.3 ps at FF on axi_awaddr[6] (run tile-route-9).
+    set_input_delay {*}$axi_outside -min -20 $axi_inputs
+}
 set_output_delay {*}$axi_outside -max 1000 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 

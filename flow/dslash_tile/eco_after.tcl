@@ -143,6 +143,14 @@ foreach net $long_nets {
     }
 }
 
+# Repair the other slews
+# The ECO before this one repairs slews on its own extraction, and the routes of its changes left
+# three pins up to 6.4 ps over the limit in run tile-route-11, none on a long run. They are repaired
+# here against this session's extraction at the corner that sets them.
+if {[llength $slew_pins] > 0} {
+    repair_design -slew_margin 10 -verbose
+}
+
 # Legalize the new and resized cells alone
 set locked {}
 foreach inst [$block getInsts] {

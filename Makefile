@@ -42,7 +42,7 @@ help:
 	@echo "make cts-LEVEL, grt-LEVEL, route-LEVEL, eco-LEVEL, final-LEVEL   the stages after placement"
 	@echo "make handoff                  the hand-off views and reports in build/handoff, read back; test-handoff breaks each read-back"
 	@echo "make signoff                  rebuilds to GDS, runs every sign-off check, then the hand-off"
-	@echo "make input-hold               hold of the top's stream and AXI inputs at FF in each sign-off mode, on its clock-tree database"
+	@echo "make input-hold               hold of the top's stream and AXI inputs at FF in func mode, on its clock-tree database"
 	@echo "make report-LEVEL             timing at SS_EOL, congestion, a layout picture and stage run times"
 	@echo "make pictures                 the routed layout pictures in doc/pictures, from both final databases"
 	@echo "make check-floorplan          floorplan and scan targets on the placed partition"
@@ -229,12 +229,14 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Hold of the top's stream and AXI inputs at the fast corner in each sign-off mode, on the clock-tree
-# database (INPUT_HOLD_ODB for another); it reads the database as it stands and never starts the flow
+# Hold of the top's stream and AXI inputs at the fast corner in func mode, on the clock-tree database
+# (INPUT_HOLD_ODB for another); it reads the database as it stands and never starts the flow. Shift
+# mode is left out: with scan_en held at 1, OpenSTA passes no clock through the inferred clock gates,
+# so the registers behind them, the AXI input registers among them, would go untimed.
 INPUT_HOLD_ODB ?= $(BUILD)/dslash_tile/cts.odb
 .PHONY: input-hold
 input-hold:
-	@for mode in func shift; do \
+	@for mode in func; do \
 	  $(call orfs,dslash_tile,run RUN_SCRIPT=$(CURDIR)/scripts/report/input_hold.tcl RUN_LOG_NAME_STEM=input_hold_$$mode \
 	    CORNERS=fast INPUT_HOLD_ODB=$(abspath $(INPUT_HOLD_ODB)) INPUT_HOLD_MODE=$$mode) > /dev/null || exit 1; \
 	  grep "^input hold:" $(call logs,dslash_tile)/input_hold_$$mode.log; \

@@ -1,7 +1,8 @@
-# Hold of the top's stream and AXI inputs at the fast corner, in one sign-off mode
+# Hold of the top's stream and AXI inputs at the fast corner, in func mode
 #
 # Reads INPUT_HOLD_ODB (a database with its clock tree), the sign-off constraints of INPUT_HOLD_MODE
-# and placement parasitics, and prints the worst hold slack from each class of input port and over
+# (func; in shift mode the registers behind the inferred clock gates go untimed here) and placement
+# parasitics, and prints the worst hold slack from each class of input port and over
 # the whole design. It judges nothing: it shows what the flow mode's hold margins on those inputs
 # buy (see the constraints, AXI4-Lite port and streams). Run it with CORNERS=fast through
 # make input-hold.

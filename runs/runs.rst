@@ -236,3 +236,43 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router and deck) at both levels
      - partition 4,437.1 um2; top 3,059.4 um2 of its 23,739 cells
      - :doc:`tile-route-8`
+   * - tile-place-2
+     - dslash_tile
+     - placement and its slew repair, trials on tile-route-8's floorplan
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 21,775 to 22,739 instances after the resize stage, against 22,154
+     - :doc:`tile-place-2`
+   * - tile-route-9
+     - dslash_tile
+     - final views and ``signoff run`` (FAIL: shift-mode hold on the AXI inputs, record), first area attempt: hold cells, port reference on the finished tree
+     - +27.1 (SS_EOL); +15.2 flat
+     - 0
+     - +1.7 (FF, func); -3.3 (FF, shift); +1.7 flat
+     - 0
+     - 0 (router and deck)
+     - 2,837.1 um2 of the top's 19,620 cells
+     - :doc:`tile-route-9`
+   * - tile-route-10
+     - dslash_tile
+     - global routing, second area attempt: scan chains by leaf clock net
+     - -10.2 (flow's estimate, two corners)
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+     - 18,768 cells after global routing
+     - :doc:`tile-route-10`
+   * - tile-route-11
+     - dslash_tile
+     - final views and ``signoff run`` (FAIL: three slews, shift-mode hold on the AXI inputs, record), third area attempt: hold margins by path kind, fanout 40, stock slew margin at global routing
+     - +33.8 (SS_EOL); +15.8 flat
+     - 0
+     - +8.3 (FF, func); -7.7 (FF, shift); +5.3 flat
+     - 0
+     - 0 (router and deck)
+     - 2,563.3 um2 of the top's 17,021 cells
+     - :doc:`tile-route-11`

@@ -143,12 +143,53 @@ foreach net $long_nets {
     }
 }
 
-# Repair the other slews
+# Drive the other nets over the slew limit harder
 # The ECO before this one repairs slews on its own extraction, and the routes of its changes left
-# three pins up to 6.4 ps over the limit in run tile-route-11, none on a long run. They are repaired
-# here against this session's extraction at the corner that sets them.
-if {[llength $slew_pins] > 0} {
-    repair_design -slew_margin 10 -verbose
+# three pins up to 6.4 ps over the limit in run tile-route-11, none on a long run. Each such net's
+# driver takes the next larger drive of its cell. A repair_design here stopped on a net whose
+# global route the ECO had left incomplete (RSZ-0074, run tile-route-12).
+set dont_use_patterns $::env(DONT_USE_CELLS)
+set driven_nets {}
+foreach pin $slew_pins {
+    set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
+    if {$net eq "NULL" || [lsearch -exact $long_nets $net] >= 0 || [lsearch -exact $driven_nets $net] >= 0} {
+        continue
+    }
+    lappend driven_nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        puts "eco at the slow corner: [$net getName] has no cell driver"
+        continue
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(.*x)([0-9]+)(f?_ASAP7_75t_\w+)$} $master_name -> stem drive tail]} {
+        puts "eco at the slow corner: [$inst getName] is a $master_name, which has no larger drive here"
+        continue
+    }
+    set stronger ""
+    for {set step [expr {$drive + 1}]} {$step <= $drive + 8} {incr step} {
+        set candidate [[ord::get_db] findMaster $stem$step$tail]
+        if {$candidate eq "NULL"} {
+            continue
+        }
+        set barred 0
+        foreach pattern $dont_use_patterns {
+            if {[string match $pattern $stem$step$tail]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            set stronger $candidate
+            break
+        }
+    }
+    if {$stronger eq ""} {
+        puts "eco at the slow corner: [$inst getName] is a $master_name, which has no larger drive here"
+        continue
+    }
+    puts "eco at the slow corner: [$inst getName] from $master_name to [$stronger getName] for $pin"
+    $inst swapMaster $stronger
 }
 
 # Legalize the new and resized cells alone

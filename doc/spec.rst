@@ -260,7 +260,7 @@ ECO at the routed database
 
 ``make final-LEVEL`` runs an ECO stage on each level's routed database before the final views. It reads its own extraction, repairs slews with a 15% margin and, when setup is below zero, setup to 5 ps above it by threshold swaps, sizing and buffers, and routes only the nets that changed. At the top it also repairs hold to 5 ps. At the top it leaves paths into the control registers out, for the reason given under Clock trees. The changed nets are routed in an OpenROAD session of their own, and a route that stops on a pin without an access point (DRT-1231) or ends with markers gives the nets concerned to a new session, up to four. A second detailed route in one session keeps the router's design from the first: in tile-route-7 it ended on 28 shorts, each between a changed net and an untouched one, which a new session on the same database routed clean.
 
-The top then runs a pass with the slow corner alone, in which the control clock's latency is its own and every path can be repaired. It reads the sign-off constraints after its extraction, because the port budgets count from a reference register that the constraints pick by its arrival when they are read, and repairs setup on every path to 25 ps. It then looks for data nets over the slew limit with a straight run of more than 120 um. Each such net gets a driver of at least ``BUFx12f``, its guide segments below M6 that are longer than 120 um move to M6 or M7, and it is routed with the non-default rule ``LONG_DATA``, which makes M6 and M7 wires three times as wide (96 nm), a third of the resistance per um. Such a net runs where no row can take a buffer, and its wire's resistance limits the slew more than its driver does. In tile-route-8 two scan nets qualify, ``u_left_return/net22116`` and ``u_axi_regs/net22118``, with runs of 170.7 and 171.6 um through the 2.2 um between the south edge and ``u_rhs1``. The pass changed 44 nets and took setup at ``SS_EOL`` from -39.2 ps to +20.8 ps and the data pins over the slew limit from 2 to none.
+The top then runs a pass with the slow corner alone, in which the control clock's latency is its own and every path can be repaired. It reads the sign-off constraints after its extraction, because the port budgets count from a reference register that the constraints pick by its arrival when they are read, and repairs setup on every path to 25 ps. It then looks for data nets over the slew limit with a straight run of more than 120 um. Each such net gets a driver of at least ``BUFx12f``, its guide segments below M6 that are longer than 120 um move to M6 or M7, and it is routed with the non-default rule ``LONG_DATA``, which makes M6 and M7 wires three times as wide (96 nm), a third of the resistance per um. Such a net runs where no row can take a buffer, and its wire's resistance limits the slew more than its driver does. In tile-route-8 two scan nets qualify, ``u_left_return/net22116`` and ``u_axi_regs/net22118``, with runs of 170.7 and 171.6 um through the 2.2 um between the south edge and ``u_rhs1``. The pass changed 44 nets and took setup at ``SS_EOL`` from -39.2 ps to +20.8 ps and the data pins over the slew limit from 2 to none. The driver of any other net over the limit takes the next larger drive of its cell, since the routes of the first pass's changes can leave a few pins just over it (three in tile-route-11, up to 6.4 ps).
 
 Main sizes and margins
 ----------------------
@@ -331,8 +331,10 @@ slow-corner ECO setup margin, top       25 ps        flat timing's reference reg
 flow hold margin, partition             20 ps        sign-off reads FF hold about 9 ps below the flow's estimate
 flow hold margin, top                   15 ps        at the clock tree, but 5 ps on scan inputs fed from
                                                      their own leaf; 5 ps after global routing and in the ECO
+flow hold, AXI4-Lite inputs             -20 ps       shift mode times them from the core clock's mean; without
+                                                     it, -3.3 and -7.7 ps at FF (tile-route-9, tile-route-11)
 flow hold, core to control              110 ps       minimum delay without clock latency, flow only
 flow hold, control to core              80 ps        minimum delay without clock latency, flow only
 ======================================= ============ ===========================================================
 
-The flow's hold figures are flow settings, not sign-off exceptions, and sign-off judges every path at 0 ps with the 10 ps uncertainty. The results are thin (tile-route-8). Setup at ``SS_EOL`` is +18.6 ps in the partition and +20.8 ps at the top, and flat setup is +8.7 ps, +28.1 ps through the partition boundary. Hold at FF is +5.3 ps in the partition, +7.0 ps at the top and +5.3 ps flat, +7.0 ps through the partition boundary. On the top's clock-tree database the stream and AXI margins cost 1,210 of the 7,336 hold buffers; without them sign-off's func mode read the stream inputs at -29.7 ps at FF and the AXI inputs at +2.3 ps (``make input-hold`` on a trial clone).
+The flow's hold figures are flow settings, not sign-off exceptions, and sign-off judges every path at 0 ps with the 10 ps uncertainty. The results are thin (tile-route-8). Setup at ``SS_EOL`` is +18.6 ps in the partition and +20.8 ps at the top, and flat setup is +8.7 ps, +28.1 ps through the partition boundary. Hold at FF is +5.3 ps in the partition, +7.0 ps at the top and +5.3 ps flat, +7.0 ps through the partition boundary. These are release 1.0's figures; the flow on the main branch, which recovers the top's repair buffers, is measured in tile-route-12.

@@ -276,3 +276,13 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router and deck)
      - 2,563.3 um2 of the top's 17,021 cells
      - :doc:`tile-route-11`
+   * - tile-route-12
+     - dslash_tile
+     - final views and ``signoff run`` (FAIL on the record check alone), fourth area attempt: AXI flow margin, the slow-corner ECO's last slews
+     - +40.0 (SS_EOL); +21.9 flat
+     - 0
+     - +5.6 (FF, shift); +5.3 flat
+     - 0
+     - 0 (router and deck)
+     - 2,565.7 um2 of the top's 17,032 cells
+     - :doc:`tile-route-12`

@@ -2,13 +2,15 @@
 
 Mataram-DSLASH is a streaming HISQ staggered Dirac operator tile for a lattice QCD accelerator, in ASAP7 at 1.1 GHz for a seven-year continuous-load grade. It applies the operator to four right-hand sides at once: odd-site color vectors come in on a 128-bit valid/ready stream, fat and long links on a 256-bit credit link, and even-site results leave on a 128-bit stream, one result per right-hand side every 72 cycles. The design has two levels: the partition `dslash_rhs` (eight 256x128 window banks, two multiply-accumulate lanes), hardened once and placed four times, and the top `dslash_tile` (a 256-flit link buffer in four 256x64 SRAMs, vector distribution, result collection, the sweep sequencer and an AXI4-Lite register file).
 
-Release 1.0 is declared from run tile-route-8: one `make signoff` from a fresh clone with an empty build folder, which built both levels from synthesis to GDS with the ECO stage. The release commit is 1ad7ae8, the last commit that changes an input of a stage; the commits after it change documents, run records, one report script and its make target, no input of a stage, so `make signoff` at the tip rebuilds the same databases. In that run `signoff run` gives SIGNOFF PASS at `dslash_rhs` and `dslash_tile` on the end-of-life view, with and without the release bars (`--release`), and every one of the project's scripts passes: the four-state simulation, scan shift through every chain of both final netlists, the clock-layer share at both levels, the SLVT share, flat timing across the hierarchy at the slow and fast corners and the hand-off with its read-backs. The throughput run meets its figure at both levels. `signoff/pending` is empty.
+Release 1.0 is declared from run tile-route-8: one `make signoff` from a fresh clone with an empty build folder, which built both levels from synthesis to GDS with the ECO stage. The release commit is 1ad7ae8, the last commit that changes an input of a stage. In that run `signoff run` gives SIGNOFF PASS at `dslash_rhs` and `dslash_tile` on the end-of-life view, with and without the release bars (`--release`), and every one of the project's scripts passes: the four-state simulation, scan shift through every chain of both final netlists, the clock-layer share at both levels, the SLVT share, flat timing across the hierarchy at the slow and fast corners and the hand-off with its read-backs. The throughput run meets its figure at both levels.
+
+Work toward release 1.1, which removes the top's repair buffers at their causes, is on the main branch and not yet released. Its flow builds the top with 17,032 placed cells against 23,739 in release 1.0 (run tile-route-12), still above the 15,600 that 1.1 aims at, and has not yet given SIGNOFF PASS; the Status section lists what is open.
 
 ![dslash_tile after routing: the four partitions in their slots, the hub in the upper middle slot with the link SRAMs along its top edge, and the router's notch at the upper right](doc/pictures/dslash_tile_routed.png)
 
 ## Targets and results
 
-Each figure comes from run tile-route-8 (commit 1ad7ae8): `signoff run` at each level in `make signoff`, and the project's scripts on that run's final databases. Its partition repeats rhs-route-6, with the same final netlist and sign-off figures. The SRAMs have typical views only, so paths through them and power figures are estimates.
+These are release 1.0's figures. Each comes from run tile-route-8 (commit 1ad7ae8): `signoff run` at each level in `make signoff`, and the project's scripts on that run's final databases. Its partition repeats rhs-route-6, with the same final netlist and sign-off figures. The SRAMs have typical views only, so paths through them and power figures are estimates.
 
 | Target | Limit | Measured | Source in tile-route-8 |
 |---|---|---|---|
@@ -38,18 +40,28 @@ Each figure comes from run tile-route-8 (commit 1ad7ae8): `signoff run` at each 
 | Scan shift through every chain | each chain returns its pattern | all 10 chains of both final netlists pass | `make scan-shift-final` |
 | Hand-off views read back | each view read back, each broken view refused | pass at both levels | `make handoff` and `make test-handoff` |
 
+## Releases
+
+| Release | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | 1ad7ae8 | tile-route-8 | both levels to SIGNOFF PASS with the release bars from one `make signoff` on a fresh clone |
+
+Every release stays buildable from its commit: clone the repository, check out the commit, link `build/` to an empty folder and run `make signoff`. Release 1.0 needs nothing that the main branch added later.
+
 ## Status
 
 Closed: the specification, interface and review table; the bit-exact model and its precision check; the RTL of both levels; the self-checking bench (twelve runs, coverage and mutants in CI); the end-of-life Liberty set-up; constraints for both modes at both levels; full scan at both levels; inferred clock gates; both levels to SIGNOFF PASS on their frozen outlines in one `make signoff` from a clean checkout, with the release bars (tile-route-8); the ECO stage on each level's routed database, with the top's slow-corner pass, as a fixed stage of `make final-LEVEL`; the top's clock-layer share, flat timing across the hierarchy and the project's other scripts on the final databases; the hand-off views of both levels with their read-backs.
 
-Open: nothing in `signoff/pending`. Two items of the closure work were measured and left as they are:
+Open, on the main branch toward release 1.1, with the rows of `signoff/pending`:
 
-- The top's flow mode keeps its hold margins on the stream inputs (-35 ps) and the AXI inputs (-70 ps). Without both, the clock-tree stage added 1,210 fewer hold buffers (6,126 against 7,336), but sign-off's func mode read the stream inputs at -29.7 ps at FF on that database against -5.7 ps with them, and the AXI inputs at +2.3 ps against +69.3 ps (`make input-hold` on a trial clone, tile-route-8's record). The AXI margin's written reason, shift-mode hold, no longer applies: shift mode times no hold path from the AXI inputs. Its removal has not been tried on a routed database.
-- The top's `core_clk` port registers spread 40.8 ps from their mean at `SS_EOL`, against a limit of 45.45 ps.
+- The top's placed cells. Release 1.0 placed 23,739 cells at the top, 13,240 of them repair buffers. Four attempts removed buffers at their causes: the library's hold cells for hold repair, the port reference register read on the finished tree (tile-route-9, 19,620 cells); the scan chains stitched again by leaf clock net once the tree exists (tile-route-10, 18,768 after global routing); hold margins by path kind from the measured effect of routing, a fanout limit of 40 and the stock slew margin on the global routes (tile-route-11, 17,021); and the AXI inputs' flow margin restored with the slow-corner ECO repairing the remaining slews (tile-route-12, 17,032). The best, 17,021 in tile-route-11, is above the target of 15,600. What remains is about 4,400 slew buffers on the hub's long nets, which at `SS_EOL` its x1 and x2 cells drive over the 110 ps limit after about 6 to 11 fF, and hold cells on the link inputs and the link SRAMs' inputs. The hub's power in the workload, the top's less its four partitions', fell from 24.72 mW to 23.82 mW (tile-route-12). runs/tile-place-2.rst lists the placement trials that did not help.
+- The top's clock length above the leaf level is 89.69% on M6 and M7 in tile-route-12 (89.44% in tile-route-11), against 90%: the placement that the fanout limit changed gave a shorter trunk whose short segments near the pins stay below M6.
+- Sign-off of the top built by the main branch's flow: in tile-route-12 `signoff run` passes every check but the record check, because `runs/signoff.csv` still holds release 1.0's figures (cell area, setup slack and wire length moved by more than 2%). Setup at `SS_EOL` is +40.0 ps, hold at FF +5.6 ps, flat setup +21.9 ps and flat hold +5.3 ps, and scan shift passes through all ten chains. The record is renewed by `signoff run --record` on the run that release 1.1 comes from, one `make signoff` on a fresh clone, which has not been run.
+- The top's `core_clk` port registers spread 41.7 ps from their mean at `SS_EOL` in tile-route-12 (40.8 ps in release 1.0), against a limit of 45.45 ps.
 
 RTL freeze is declared at commit d9b68a0, the last change to `rtl/`. It guards the partition's assertions until a reset has been seen, because a gate-level run starts its registers at random, and leaves the synthesized logic as it was at commit 48da82c. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
 
-Known weaknesses: eleven mutants survive (four at the top, seven in the partition), each with a reason from the RTL that no test at the tile's ports can see it (the Verification page lists them), which is an argument and not a proof. The bench's release and restart checks pin hub latencies (20 and 121 cycles), which the interface page states under Run and throughput. The bench measures throughput from the first result word less `RESULT_LATENCY`, so the window is a few cycles short of the interface's definition (about 0.01 cycles a result). The top's clock follow-up balances each partition against the registers' mean that the partition's abstract writes; with one delay buffer a step of about 21 ps, the partitions came out from 10.7 ps before to 19.6 ps after the top's registers in tile-route-6's estimate. The top's flow mode repairs hold with margins that stand for the shift mode and for flat timing (AXI inputs -70 ps, stream inputs -35 ps, core to control 110 ps without clock latency); they are flow settings, not sign-off exceptions, and their reasons are in the constraints, where the AXI margin's reason is out of date (see above). Margins are thin: hold at FF is +5.3 ps in the partition and +7.0 ps at the top, flat setup +8.7 ps and flat hold +5.3 ps, and flat setup's worst path runs from `vec_valid` into the vector distribution, as at the top alone. Two scan nets run 171 um below `u_rhs1`, where no row takes a buffer; they meet the slew limit only on a wide M6 wire that the slow-corner ECO lays, and a later change that reroutes them with the incremental global router puts them back on M2.
+Known weaknesses: eleven mutants survive (four at the top, seven in the partition), each with a reason from the RTL that no test at the tile's ports can see it (the Verification page lists them), which is an argument and not a proof. The bench's release and restart checks pin hub latencies (20 and 121 cycles), which the interface page states under Run and throughput. The bench measures throughput from the first result word less `RESULT_LATENCY`, so the window is a few cycles short of the interface's definition (about 0.01 cycles a result). The top's clock follow-up balances each partition against the registers' mean that the partition's abstract writes; with one delay buffer a step of about 21 ps, the partitions came out from 10.7 ps before to 19.6 ps after the top's registers in tile-route-6's estimate. The top's flow mode repairs hold with margins that stand for sign-off's modes (AXI inputs -20 ps for shift mode, core to control 110 ps and control to core 80 ps without clock latency); they are flow settings, not sign-off exceptions, and their reasons are in the constraints. An OpenSTA session of our own with `scan_en` held at 1 passes no clock through the inferred clock gates, so `make input-hold` times func mode only; release 1.0's record took its empty shift-mode result as no hold path from the AXI inputs, which tile-route-9 disproved. Margins are thin: in release 1.0 hold at FF is +5.3 ps in the partition and +7.0 ps at the top, flat setup +8.7 ps and flat hold +5.3 ps, and flat setup's worst path runs from `vec_valid` into the vector distribution, as at the top alone. Two scan nets run 171 um below `u_rhs1`, where no row takes a buffer; they meet the slew limit only on a wide M6 wire that the slow-corner ECO lays, and a later change that reroutes them with the incremental global router puts them back on M2.
 
 ## Using it
 

@@ -1,5 +1,5 @@
 Top, area recovery, second attempt: scan chains ordered by leaf clock net
-========================================================================
+=========================================================================
 
 The second attempt at the top's placed cells, at commit 941428b: tile-route-9's flow with the top's two scan chains stitched again once the clock tree is built. It ran in a clone beside the project with tile-route-8's partition build and 8 threads, from synthesis to global routing (``make grt-dslash_tile``), where the placed cells are known to within the ECO's few hundred. It was not routed, because the third attempt, which builds on it, was ready by then and the machine holds one detailed route at a time (25 GB each).
 

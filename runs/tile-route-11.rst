@@ -1,5 +1,5 @@
 Top, area recovery, third attempt: hold margins by path kind, fanout, global-route slew repair
-=============================================================================================
+==============================================================================================
 
 The third attempt at the top's placed cells, at commit 3cc3552: tile-route-10's flow with three more changes, each first weighed on saved stages. It ran in a clone beside the project with tile-route-8's partition build and 8 threads, from synthesis to the final views, then ``signoff run signoff/dslash_tile.toml`` (``-j 5``) and the project's scripts on that build.
 

@@ -1,5 +1,5 @@
 Top, area recovery, fourth attempt: the AXI margin again and the ECO's last slews
-================================================================================
+=================================================================================
 
 The fourth run of the area work, at the flow of commit afb37aa: tile-route-11's flow with the two fixes that its sign-off asked for. It ran in a clone beside the project with tile-route-8's partition build and 8 threads. It started at commit 0f8bd2f, from synthesis to the ECO. The ECO's slow-corner pass of that commit stopped, and after the fix in commit afb37aa that pass ran again by itself on the two-corner pass's database of the same stage, which the fix does not change; the stage's record was then written as ``make`` writes it, and ``make final-dslash_tile`` built the final views. ``signoff run signoff/dslash_tile.toml`` (``-j 6``) and the project's scripts ran on that build.
 

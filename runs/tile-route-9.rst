@@ -1,5 +1,5 @@
 Top, area recovery, first attempt: hold cells and the port reference
-===================================================================
+====================================================================
 
 The first of the attempts to bring the top's placed cells down to 15,600 from the 23,739 of release 1.0 (tile-route-8). It ran at commit d834e20 in a clone beside the project, with tile-route-8's partition build (the partition's stages and abstract unchanged), 8 threads, the top from synthesis to its final views with ``make final-dslash_tile``, then ``signoff run signoff/dslash_tile.toml`` (``-j 6``) and the project's scripts on that build.
 

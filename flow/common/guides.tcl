@@ -28,29 +28,40 @@ proc lift_guide {net guide across up} {
     return [expr {max([$box dx], [$box dy])}]
 }
 
-# Widen a guide segment by one routing cell on each side across its direction, and its end cells on
-# the layer below as well, and return its length
-proc widen_guide {net guide} {
+# Widen a guide segment by one routing cell on each side across its direction, and give its end cells
+# on the jog layer the same width, and return its length. The jog layer is the layer below unless
+# given. A jog layer above the guide's may be one with straps, so there the end cells also reach one
+# cell further along the guide on each side, for a free track in the jog's direction.
+proc widen_guide {net guide {jog {}}} {
     set tech [ord::get_db_tech]
     set layer [$guide getLayer]
-    set below [$tech findRoutingLayer [expr {[$layer getRoutingLevel] - 1}]]
+    if {$jog eq {}} {
+        set jog [$tech findRoutingLayer [expr {[$layer getRoutingLevel] - 1}]]
+    }
+    set above [expr {[$jog getRoutingLevel] > [$layer getRoutingLevel]}]
     set die [[ord::get_db_block] getDieArea]
     set box [$guide getBox]
     set cell [expr {min([$box dx], [$box dy])}]
     if {[$box dx] > [$box dy]} {
         set wide [odb::new_Rect [$box xMin] [expr {max([$box yMin] - $cell, [$die yMin])}] \
             [$box xMax] [expr {min([$box yMax] + $cell, [$die yMax])}]]
-        set ends [list [odb::new_Rect [$box xMin] [$wide yMin] [expr {[$box xMin] + $cell}] [$wide yMax]] \
-            [odb::new_Rect [expr {[$box xMax] - $cell}] [$wide yMin] [$box xMax] [$wide yMax]]]
+        set reach [expr {$above ? $cell : 0}]
+        set ends [list [odb::new_Rect [expr {max([$box xMin] - $reach, [$die xMin])}] [$wide yMin] \
+                [expr {[$box xMin] + $cell + $reach}] [$wide yMax]] \
+            [odb::new_Rect [expr {[$box xMax] - $cell - $reach}] [$wide yMin] \
+                [expr {min([$box xMax] + $reach, [$die xMax])}] [$wide yMax]]]
     } else {
         set wide [odb::new_Rect [expr {max([$box xMin] - $cell, [$die xMin])}] [$box yMin] \
             [expr {min([$box xMax] + $cell, [$die xMax])}] [$box yMax]]
-        set ends [list [odb::new_Rect [$wide xMin] [$box yMin] [$wide xMax] [expr {[$box yMin] + $cell}]] \
-            [odb::new_Rect [$wide xMin] [expr {[$box yMax] - $cell}] [$wide xMax] [$box yMax]]]
+        set reach [expr {$above ? $cell : 0}]
+        set ends [list [odb::new_Rect [$wide xMin] [expr {max([$box yMin] - $reach, [$die yMin])}] \
+                [$wide xMax] [expr {[$box yMin] + $cell + $reach}]] \
+            [odb::new_Rect [$wide xMin] [expr {[$box yMax] - $cell - $reach}] \
+                [$wide xMax] [expr {min([$box yMax] + $reach, [$die yMax])}]]]
     }
     odb::dbGuide_create $net $layer $layer $wide 0
     foreach end $ends {
-        odb::dbGuide_create $net $below $layer $end 0
+        odb::dbGuide_create $net $jog $layer $end 0
     }
     odb::dbGuide_destroy $guide
     return [expr {max([$box dx], [$box dy])}]

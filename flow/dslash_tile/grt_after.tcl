@@ -110,7 +110,11 @@ puts [format "clock guides: %d of %d trunk nets had %d guide segments below %s o
 # M5 and M3 runs under such guides (44 um on clknet_3_3__leaf_core_clk_regs alone, whose M7 guides
 # had one free track), while the guides with nine free tracks were routed on M7. Each trunk guide on
 # M6 or M7 that spans more than one cell is widened by one cell on each side, which always holds
-# free tracks, and its end cells on the layer below as well, for the jog to them.
+# free tracks, and its end cells as well, for the jog to them. The jog runs across the guide, so it
+# goes on the other clock layer: M6 for an M7 guide, M7 for an M6 guide. In tile-route-12 the M6
+# guides' end cells were on M5, and the router made jogs there, such as 1.25 um in one end cell on
+# clknet_0_u_left_return/_220_; of the trunk's 490 um off M6 and M7, 175 um were M5 runs of 0.5 to
+# 4 um.
 set widened_segments 0
 set widened_length 0
 foreach net [[ord::get_db_block] getNets] {
@@ -126,7 +130,8 @@ foreach net [[ord::get_db_block] getNets] {
         if {max([$box dx], [$box dy]) <= min([$box dx], [$box dy])} {
             continue
         }
-        incr widened_length [widen_guide $net $guide]
+        set jog [expr {$layer eq $clock_guides_across ? $clock_guides_up : $clock_guides_across}]
+        incr widened_length [widen_guide $net $guide $jog]
         incr widened_segments
     }
 }

@@ -161,7 +161,7 @@ Clock trees
 
 Synthesis gates the clock of every group of eight or more registers that have a common enable and no synchronous reset over it, with an ``ICGx1_ASAP7_75t_L`` whose test enable is ``scan_en``. Registers whose reset overrides the enable keep a free clock, because their reset needs every edge.
 
-The tree of each level is built from its ``core_clk`` pin with LVT buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``), and the wire from the pin to the root buffer is repeated every 60 um to hold the 60 ps clock transition at ``SS_EOL``. The nets above the leaf level are routed on M5 and M6 in the partition and on M6 and M7 at the top. The global router takes that range as a preference only, so at the top every guide segment of a trunk net below M6 that spans more than one routing cell is moved after global routing to M6 (horizontal) or M7 (vertical), with via stacks at its ends. Guides at a single cell, which reach the pins, stay where they are. The M7 straps leave about half of that layer's tracks free, so a guide one cell wide can miss every free track, and the router then runs the wire on M5 and M3 beneath it. Every trunk guide on M6 and M7 is therefore widened by one cell on each side, and narrowed back before the ECO, whose incremental global router cannot take wide guides back as routes. On the final top of tile-route-8 the trunk has 90.56% of its 5,099 um on M6 and M7 (``make clock-layers``), against 87.66% without the widening in tile-eco-2.
+The tree of each level is built from its ``core_clk`` pin with LVT buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``), and the wire from the pin to the root buffer is repeated every 60 um to hold the 60 ps clock transition at ``SS_EOL``. The nets above the leaf level are routed on M5 and M6 in the partition and on M6 and M7 at the top. The global router takes that range as a preference only, so at the top every guide segment of a trunk net below M6 that spans more than one routing cell is moved after global routing to M6 (horizontal) or M7 (vertical), with via stacks at its ends. Guides at a single cell, which reach the pins, stay where they are. The M7 straps leave about half of that layer's tracks free, so a guide one cell wide can miss every free track, and the router then runs the wire on M5 and M3 beneath it. Every trunk guide on M6 and M7 is therefore widened by one cell on each side, and narrowed back before the ECO, whose incremental global router cannot take wide guides back as routes. The widened guide's end cells, where the wire jogs across to the via stack of a pin, are on the other clock layer: M6 for an M7 guide, and M7 for an M6 guide, one cell longer on each side so that the jog finds a free track between the straps. With those end cells on M5, as in tile-route-12, the router made the jogs on M5, 175 um of the 490 um that the trunk had below M6. On the final top of tile-route-8 the trunk has 90.56% of its 5,099 um on M6 and M7 (``make clock-layers``), against 87.66% without the widening in tile-eco-2.
 
 SRAM clock pins stand at the far end of the bank row, 90 um and more from any register, and the tree builder would give them a tree of their own, clocked well ahead of the registers. They are therefore taken off the clock net before the tree is built. Afterwards each SRAM gets a chain of ``BUFx6f`` buffers at most 45 um apart, fed from the net of the register tree that is as many levels above the leaf buffers as the chain is long, so that the SRAM is clocked at the registers' depth. The chains climb the banks' pin channels on M5, the only vertical layer of the partition's clock range, beside the banks' escape wires, so the partition's global router keeps M5 at an adjustment of 0.10 against 0.25 on the other layers. In rhs-route-6 the banks' chains have 3 to 7 buffers, and at the top the four link SRAMs have 1 or 2 (tile-route-6).
 

@@ -286,3 +286,13 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router and deck)
      - 2,565.7 um2 of the top's 17,032 cells
      - :doc:`tile-route-12`
+   * - tile-route-13
+     - dslash_tile
+     - final views and ``signoff run --record`` (PASS), the trunk guides' end cells on the other clock layer
+     - +40.2 (SS_EOL); +21.9 flat
+     - 0
+     - +6.7 (FF, shift); +5.3 flat
+     - 0
+     - 0 (router and deck)
+     - 2,564.4 um2 of the top's 17,024 cells
+     - :doc:`tile-route-13`

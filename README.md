@@ -55,8 +55,7 @@ Closed: the specification, interface and review table; the bit-exact model and i
 Open, on the main branch toward release 1.1, with the rows of `signoff/pending`:
 
 - The top's placed cells. Release 1.0 placed 23,739 cells at the top, 13,240 of them repair buffers. Four attempts removed buffers at their causes: the library's hold cells for hold repair, the port reference register read on the finished tree (tile-route-9, 19,620 cells); the scan chains stitched again by leaf clock net once the tree exists (tile-route-10, 18,768 after global routing); hold margins by path kind from the measured effect of routing, a fanout limit of 40 and the stock slew margin on the global routes (tile-route-11, 17,021); and the AXI inputs' flow margin restored with the slow-corner ECO repairing the remaining slews (tile-route-12, 17,032). The best, 17,021 in tile-route-11, is above the target of 15,600. What remains is about 4,400 slew buffers on the hub's long nets, which at `SS_EOL` its x1 and x2 cells drive over the 110 ps limit after about 6 to 11 fF, and hold cells on the link inputs and the link SRAMs' inputs. The hub's power in the workload, the top's less its four partitions', fell from 24.72 mW to 23.82 mW (tile-route-12). runs/tile-place-2.rst lists the placement trials that did not help.
-- The top's clock length above the leaf level is 89.69% on M6 and M7 in tile-route-12 (89.44% in tile-route-11), against 90%: the placement that the fanout limit changed gave a shorter trunk whose short segments near the pins stay below M6.
-- Sign-off of the top built by the main branch's flow: in tile-route-12 `signoff run` passes every check but the record check, because `runs/signoff.csv` still holds release 1.0's figures (cell area, setup slack and wire length moved by more than 2%). Setup at `SS_EOL` is +40.0 ps, hold at FF +5.6 ps, flat setup +21.9 ps and flat hold +5.3 ps, and scan shift passes through all ten chains. The record is renewed by `signoff run --record` on the run that release 1.1 comes from, one `make signoff` on a fresh clone, which has not been run.
+- Sign-off of the top built by the main branch's flow: tile-route-13, a routed trial of commit 367ae9d, gives SIGNOFF PASS at the top (setup +40.2 ps at `SS_EOL`, hold +6.7 ps at FF, flat setup +21.9 ps and flat hold +5.3 ps, 17,024 placed cells), and its `signoff run --record` wrote the top's rows of `runs/signoff.csv`. The clock-layer share at the top is 91.99% there, after commit 367ae9d put the trunk guides' end cells on the other clock layer (89.69% in tile-route-12). Release 1.1 comes from one `make signoff` on a fresh clone, which has to repeat those figures.
 - The top's `core_clk` port registers spread 41.7 ps from their mean at `SS_EOL` in tile-route-12 (40.8 ps in release 1.0), against a limit of 45.45 ps.
 
 RTL freeze is declared at commit d9b68a0, the last change to `rtl/`. It guards the partition's assertions until a reset has been seen, because a gate-level run starts its registers at random, and leaves the synthesized logic as it was at commit 48da82c. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.

@@ -161,7 +161,7 @@ Clock trees
 
 Synthesis gates the clock of every group of eight or more registers that have a common enable and no synchronous reset over it, with an ``ICGx1_ASAP7_75t_L`` whose test enable is ``scan_en``. Registers whose reset overrides the enable keep a free clock, because their reset needs every edge.
 
-The tree of each level is built from its ``core_clk`` pin with LVT buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``), and the wire from the pin to the root buffer is repeated every 60 um to hold the 60 ps clock transition at ``SS_EOL``. The nets above the leaf level are routed on M5 and M6 in the partition and on M6 and M7 at the top. The global router takes that range as a preference only, so at the top every guide segment of a trunk net below M6 that spans more than one routing cell is moved after global routing to M6 (horizontal) or M7 (vertical), with via stacks at its ends. Guides at a single cell, which reach the pins, stay where they are. The M7 straps leave about half of that layer's tracks free, so a guide one cell wide can miss every free track, and the router then runs the wire on M5 and M3 beneath it. Every trunk guide on M6 and M7 is therefore widened by one cell on each side, and narrowed back before the ECO, whose incremental global router cannot take wide guides back as routes. The widened guide's end cells, where the wire jogs across to the via stack of a pin, are on the other clock layer: M6 for an M7 guide, and M7 for an M6 guide, one cell longer on each side so that the jog finds a free track between the straps. With those end cells on M5, as in tile-route-12, the router made the jogs on M5, 175 um of the 490 um that the trunk had below M6. On the final top of tile-route-8 the trunk has 90.56% of its 5,099 um on M6 and M7 (``make clock-layers``), against 87.66% without the widening in tile-eco-2.
+The tree of each level is built from its ``core_clk`` pin with LVT buffers (``BUFx12f``, ``BUFx8`` and ``BUFx4f``), and the wire from the pin to the root buffer is repeated every 60 um to hold the 60 ps clock transition at ``SS_EOL``. The nets above the leaf level are routed on M5 and M6 in the partition and on M6 and M7 at the top. The global router takes that range as a preference only, so at the top every guide segment of a trunk net below M6 that spans more than one routing cell is moved after global routing to M6 (horizontal) or M7 (vertical), with via stacks at its ends. Guides at a single cell, which reach the pins, stay where they are. The M7 straps leave about half of that layer's tracks free, so a guide one cell wide can miss every free track, and the router then runs the wire on M5 and M3 beneath it. Every trunk guide on M6 and M7 is therefore widened by one cell on each side, and narrowed back before the ECO, whose incremental global router cannot take wide guides back as routes. The widened guide's end cells, where the wire jogs across to the via stack of a pin, are on the other clock layer: M6 for an M7 guide, and M7 for an M6 guide, one cell longer on each side so that the jog finds a free track between the straps. With those end cells on M5, as in tile-route-12, the router made the jogs on M5, 175 um of the 490 um that the trunk had below M6. On the final top of tile-route-14 the trunk has 91.99% of its 4,760 um on M6 and M7 (``make clock-layers``), against 89.69% with the end cells on M5 in tile-route-12 and 87.66% without the widening in tile-eco-2.
 
 SRAM clock pins stand at the far end of the bank row, 90 um and more from any register, and the tree builder would give them a tree of their own, clocked well ahead of the registers. They are therefore taken off the clock net before the tree is built. Afterwards each SRAM gets a chain of ``BUFx6f`` buffers at most 45 um apart, fed from the net of the register tree that is as many levels above the leaf buffers as the chain is long, so that the SRAM is clocked at the registers' depth. The chains climb the banks' pin channels on M5, the only vertical layer of the partition's clock range, beside the banks' escape wires, so the partition's global router keeps M5 at an adjustment of 0.10 against 0.25 on the other layers. In rhs-route-6 the banks' chains have 3 to 7 buffers, and at the top the four link SRAMs have 1 or 2 (tile-route-6).
 
@@ -192,7 +192,7 @@ shift        ``core_clk`` at 10 ns, ``scan_mode`` = 1, ``scan_en`` = 1
 Scan
 ~~~~
 
-Every flip-flop is a scan flip-flop, and ``scan_en`` selects the shift path. Each partition has two chains, stitched by placement location from ``scan_in[k]`` to ``scan_out[k]``, 1,360 flip-flops each at ``LANES`` = 2 (2,720 registers in rhs-route-6). The ASAP7 scan flip-flop has only an inverted output, so every stage inverts. At the top, ``scan_in[2r+1:2r]`` and ``scan_out[2r+1:2r]`` serve ``u_rhs<r>``, and ``scan_in[9:8]`` and ``scan_out[9:8]`` carry the top's own two chains of 1,714 flip-flops each (3,428 registers in tile-route-8). The stitching after placement orders the flip-flops by location within each clock domain, the larger domain first, so chain 8 is all ``core_clk`` and chain 9 passes from ``core_clk`` to the 75 ``ctrl_clk`` flip-flops through one lockup latch (``DLLx1``, clocked by the clock of the flip-flop before it). No chain ends on a flip-flop that takes its D from an input port, such as a reset synchronizer's first stage. At the top the chains are stitched again once the clock tree is built, with the same lengths, domains and lockup latch. The flip-flops of each domain are grouped by the leaf clock net on their clock pin, the groups follow a serpentine over their centres and the flip-flops of a group a serpentine of their own, so that neighbours in a chain share a leaf buffer. Stitched by location alone, neighbours hung on leaves up to 42 ps apart at FF, and hold repair spent 1,963 hold cells on the chains; ordered by leaf, 3,123 of the 3,428 scan inputs are fed from their own leaf (tile-route-11). Clock gates that synthesis infers take ``scan_en`` on their test enable, so every gated flip-flop shifts. In func mode the constraints hold ``scan_en`` at 0 and leave ``scan_in`` and ``scan_out`` untimed. Every scan flip-flop then takes D (its function is Q = SE ? SI : D), so no value on ``scan_in`` reaches a register, and ``scan_out`` is not sampled. Shift mode times both at 10 ns. A shift simulation returns its pattern through every chain of both final netlists, the two of the partition and the ten of the top (tile-route-8).
+Every flip-flop is a scan flip-flop, and ``scan_en`` selects the shift path. Each partition has two chains, stitched by placement location from ``scan_in[k]`` to ``scan_out[k]``, 1,360 flip-flops each at ``LANES`` = 2 (2,720 registers in rhs-route-6). The ASAP7 scan flip-flop has only an inverted output, so every stage inverts. At the top, ``scan_in[2r+1:2r]`` and ``scan_out[2r+1:2r]`` serve ``u_rhs<r>``, and ``scan_in[9:8]`` and ``scan_out[9:8]`` carry the top's own two chains of 1,714 flip-flops each (3,428 registers in tile-route-14). The stitching after placement orders the flip-flops by location within each clock domain, the larger domain first, so chain 8 is all ``core_clk`` and chain 9 passes from ``core_clk`` to the 75 ``ctrl_clk`` flip-flops through one lockup latch (``DLLx1``, clocked by the clock of the flip-flop before it). No chain ends on a flip-flop that takes its D from an input port, such as a reset synchronizer's first stage. At the top the chains are stitched again once the clock tree is built, with the same lengths, domains and lockup latch. The flip-flops of each domain are grouped by the leaf clock net on their clock pin, the groups follow a serpentine over their centres and the flip-flops of a group a serpentine of their own, so that neighbours in a chain share a leaf buffer. Stitched by location alone, neighbours hung on leaves up to 42 ps apart at FF, and hold repair spent 1,963 hold cells on the chains; ordered by leaf, 3,123 of the 3,428 scan inputs are fed from their own leaf (tile-route-11). Clock gates that synthesis infers take ``scan_en`` on their test enable, so every gated flip-flop shifts. In func mode the constraints hold ``scan_en`` at 0 and leave ``scan_in`` and ``scan_out`` untimed. Every scan flip-flop then takes D (its function is Q = SE ? SI : D), so no value on ``scan_in`` reaches a register, and ``scan_out`` is not sampled. Shift mode times both at 10 ns. A shift simulation returns its pattern through every chain of both final netlists, the two of the partition and the ten of the top (tile-route-14).
 
 Floorplan
 ---------
@@ -248,19 +248,19 @@ top          M8, M9  2.0 um, pair every 6.25 um     mesh, one pair centered on e
 
 The vias between M6 and M7 and between M8 and M9 take an explicit cut pitch (0.078 um and 0.114 um), because the default via arrays break the deck's cut spacing.
 
-The static IR-drop limit of 2% of the supply on each rail is split between the levels, because their drops add. The partition may lose 0.6%, fed at its M6 pins, and the top 1.4%, fed at the bumps with each partition loaded at its pins with the power of its own workload run. The SRAM powers in the analysis are estimates, 2.5 mW for each ``fakeram_256x128`` and 1.5 mW for each ``fakeram_256x64``. In tile-route-8 the partition loses 0.24% on VDD and 0.28% on VSS, and the top loses 1.27% on VDD (in ``u_rhs1``) and 1.36% on VSS (in ``u_rhs2``).
+The static IR-drop limit of 2% of the supply on each rail is split between the levels, because their drops add. The partition may lose 0.6%, fed at its M6 pins, and the top 1.4%, fed at the bumps with each partition loaded at its pins with the power of its own workload run. The SRAM powers in the analysis are estimates, 2.5 mW for each ``fakeram_256x128`` and 1.5 mW for each ``fakeram_256x64``. In tile-route-14 the partition loses 0.24% on VDD and 0.28% on VSS, and the top loses 1.27% on VDD (in ``u_rhs1``) and 1.36% on VSS (in ``u_rhs2``).
 
 Bump map
 ~~~~~~~~
 
-The tile is fed from VDD and VSS bumps on a 50 um square grid. The bump in column i and row j, counted from 0 at the lower left corner of the box, is centered at (25 + 50i, 25 + 50j) um. It is VDD when i + j is even and VSS when it is odd. Bumps that fall in the notch are left out, which leaves 31 VDD and 30 VSS bumps. Each bump lands on an M9 pad 16 um square centered on it. The feed points of the drop analysis lie on every M9 strap of the bump's rail under its pad, five along the pad 3 um apart, and ``make bump-sources`` writes them from the top's floorplan database (465 for VDD and 450 for VSS in tile-route-8).
+The tile is fed from VDD and VSS bumps on a 50 um square grid. The bump in column i and row j, counted from 0 at the lower left corner of the box, is centered at (25 + 50i, 25 + 50j) um. It is VDD when i + j is even and VSS when it is odd. Bumps that fall in the notch are left out, which leaves 31 VDD and 30 VSS bumps. Each bump lands on an M9 pad 16 um square centered on it. The feed points of the drop analysis lie on every M9 strap of the bump's rail under its pad, five along the pad 3 um apart, and ``make bump-sources`` writes them from the top's floorplan database (465 for VDD and 450 for VSS in tile-route-14).
 
 ECO at the routed database
 --------------------------
 
 ``make final-LEVEL`` runs an ECO stage on each level's routed database before the final views. It reads its own extraction, repairs slews with a 15% margin and, when setup is below zero, setup to 5 ps above it by threshold swaps, sizing and buffers, and routes only the nets that changed. At the top it also repairs hold to 5 ps. At the top it leaves paths into the control registers out, for the reason given under Clock trees. The changed nets are routed in an OpenROAD session of their own, and a route that stops on a pin without an access point (DRT-1231) or ends with markers gives the nets concerned to a new session, up to four. A second detailed route in one session keeps the router's design from the first: in tile-route-7 it ended on 28 shorts, each between a changed net and an untouched one, which a new session on the same database routed clean.
 
-The top then runs a pass with the slow corner alone, in which the control clock's latency is its own and every path can be repaired. It reads the sign-off constraints after its extraction, because the port budgets count from a reference register that the constraints pick by its arrival when they are read, and repairs setup on every path to 25 ps. It then looks for data nets over the slew limit with a straight run of more than 120 um. Each such net gets a driver of at least ``BUFx12f``, its guide segments below M6 that are longer than 120 um move to M6 or M7, and it is routed with the non-default rule ``LONG_DATA``, which makes M6 and M7 wires three times as wide (96 nm), a third of the resistance per um. Such a net runs where no row can take a buffer, and its wire's resistance limits the slew more than its driver does. In tile-route-8 two scan nets qualify, ``u_left_return/net22116`` and ``u_axi_regs/net22118``, with runs of 170.7 and 171.6 um through the 2.2 um between the south edge and ``u_rhs1``. The pass changed 44 nets and took setup at ``SS_EOL`` from -39.2 ps to +20.8 ps and the data pins over the slew limit from 2 to none. The driver of any other net over the limit takes the next larger drive of its cell, since the routes of the first pass's changes can leave a few pins just over it (three in tile-route-11, up to 6.4 ps).
+The top then runs a pass with the slow corner alone, in which the control clock's latency is its own and every path can be repaired. It reads the sign-off constraints after its extraction, because the port budgets count from a reference register that the constraints pick by its arrival when they are read, and repairs setup on every path to 25 ps. It then looks for data nets over the slew limit with a straight run of more than 120 um. Each such net gets a driver of at least ``BUFx12f``, its guide segments below M6 that are longer than 120 um move to M6 or M7, and it is routed with the non-default rule ``LONG_DATA``, which makes M6 and M7 wires three times as wide (96 nm), a third of the resistance per um. Such a net runs where no row can take a buffer, and its wire's resistance limits the slew more than its driver does. In release 1.0's tile-route-8 two scan nets qualified, ``u_left_return/net22116`` and ``u_axi_regs/net22118``, with runs of 170.7 and 171.6 um through the 2.2 um between the south edge and ``u_rhs1``, and the pass changed 44 nets and took setup at ``SS_EOL`` from -39.2 ps to +20.8 ps. In tile-route-14 no net qualifies: the one run through that strip, ``u_axi_regs/net15198`` (170.4 um), is on M6 from the global-route stage and within the limit, and the pass only gave one driver the next drive for the two pins just over the limit, with setup at +40.2 ps before and after. The driver of any other net over the limit takes the next larger drive of its cell, since the routes of the first pass's changes can leave a few pins just over it (three in tile-route-11, up to 6.4 ps).
 
 Main sizes and margins
 ----------------------
@@ -270,7 +270,7 @@ Outline
 
 The partition's width is set by its bank row. Eight banks of 16.72 x 84 um make 133.76 um, and the 28 um left in a core of 161.76 um give each of the eight pin edges 3.5 um, which is three inner channels of 7 um and two end channels of 3.5 um. The height follows from the area. In rhs-route-6 the synthesized netlist has 27,809 cells of 3,522 um2, and with the banks' 11,236 um2 that is 14,758 um2. At the starting utilization of 54% this needs a core 14,758 / (0.54 x 161.76) = 169.0 um high, which the 2.16 um grid of rows, sites and M4 and M5 tracks makes 170.64 um (53.47%). With a core margin of 2.16 um the die is 166.08 x 174.96 um. After placement, repair and the clock tree, the cells take 4,437 um2 and the core is 57.3% full.
 
-The tile's box is three slots, two channels and two margins wide, 3 x 166.08 + 2 x 10 + 2 x 2.16 = 522.56 um, and two slots, one channel and two margins high, 2 x 174.96 + 10 + 2 x 2.16 = 364.24 um. The 2.16 um grid makes these 522.72 x 365.04 um (190,814 um2, against the goal of 193,530 um2). The notch starts at two thirds of the width and three fifths of the height on the same grid, at x = 349.92 um and y = 220.32 um, so it is 172.8 x 144.72 um (33.1% of the width, 39.6% of the height) and the L is 165,806 um2. The top's own cells take 3,059 um2 and the hub's four SRAMs 2,809 um2 (tile-route-8), far less than the hub's slot and strip. The slot size is set by the partitions, not by the hub.
+The tile's box is three slots, two channels and two margins wide, 3 x 166.08 + 2 x 10 + 2 x 2.16 = 522.56 um, and two slots, one channel and two margins high, 2 x 174.96 + 10 + 2 x 2.16 = 364.24 um. The 2.16 um grid makes these 522.72 x 365.04 um (190,814 um2, against the goal of 193,530 um2). The notch starts at two thirds of the width and three fifths of the height on the same grid, at x = 349.92 um and y = 220.32 um, so it is 172.8 x 144.72 um (33.1% of the width, 39.6% of the height) and the L is 165,806 um2. The top's own cells take 2,564 um2 and the hub's four SRAMs 2,809 um2 (tile-route-14), far less than the hub's slot and strip. The slot size is set by the partitions, not by the hub.
 
 Channels
 ~~~~~~~~
@@ -280,7 +280,7 @@ A channel between partitions must be at most 12 um wide. The vertical channels b
 Strap pitch
 ~~~~~~~~~~~
 
-The tile draws 392 mA in the workload at ``SS_EOL`` (247.2 mW at 0.63 V, tile-route-8), about 12.7 mA for each VDD bump and 13.1 mA for each VSS bump. A partition draws 88 mA (55.6 mW, tile-route-8). The budgets are 1.4% of 0.63 V at the top, 8.8 mV, and 0.6% in the partition, 3.8 mV.
+The tile draws 391 mA in the workload at ``SS_EOL`` (246.3 mW at 0.63 V, tile-route-14), about 12.6 mA for each VDD bump and 13.0 mA for each VSS bump. A partition draws 88 mA (55.6 mW, tile-route-14). The budgets are 1.4% of 0.63 V at the top, 8.8 mV, and 0.6% in the partition, 3.8 mV.
 
 The kit's extraction rules give M8 and M9 about 0.34 and 0.36 ohm a square, as resistive as M7 (0.40 ohm), and both are at most 2 um wide, so only the part of the layer that the straps cover lowers their resistance. With a 2 um strap of each rail every 6.25 um, each rail sees about 1.1 ohm a square. The bumps of one rail stand one per 5,000 um2. A sheet of resistance R per square, fed at pads of radius a (9.0 um for a pad 16 um square) and loaded evenly out to the radius b of that area (39.9 um), drops about I R (ln(b/a) - 1/2) / 2 pi, which is 2.1 mV for 12.7 mA, a quarter of the top's budget. By the same estimate a 1.6 um pair every 25 um, at about 5.4 ohm a square, would drop 11 mV, more than the whole budget.
 
@@ -299,16 +299,16 @@ Item                                             ``SS_EOL``         Run
 partition registers behind the pin, mean         247.0 ps           rhs-route-6, abstract
 partition registers, earliest and latest         208.7 and 260.8 ps rhs-route-6, Liberty view
 partition port registers, spread from the mean   9.6 ps             rhs-route-6, sign-off
-top port registers on ``core_clk``, mean         560.4 ps           tile-route-8, sign-off
-top port registers on ``core_clk``, spread       40.8 ps            tile-route-8, sign-off
-control port registers, mean                     551.0 ps           tile-route-8, sign-off
-control port registers, spread                   62.9 ps            tile-route-8, sign-off
+top port registers on ``core_clk``, mean         571.4 ps           tile-route-14, sign-off
+top port registers on ``core_clk``, spread       41.7 ps            tile-route-14, sign-off
+control port registers, mean                     574.9 ps           tile-route-14, sign-off
+control port registers, spread                   79.3 ps            tile-route-14, sign-off
 partitions against the top's registers           -10.7 to +19.6 ps  tile-route-6, clock tree estimate
 control registers behind the divider             233.1 ps           tile-route-6, clock tree estimate
 useful skew of the tag counters and flags        about 36 ps        two ``BUFx12f`` in series
 ================================================ ================== ==================================
 
-A partition is balanced to within half a delay buffer's step, about 11 ps, when it is early, and left as it is when it is late, because the flow adds delay and removes none. In tile-route-6 every partition lay within that step or after the top's registers, so none got a delay buffer. The divider and its input wire take about 45 ps, so the divider is fed from a core tree net that arrives about 45 ps plus the control tree's depth ahead of the core registers' mean. In sign-off the control port registers' mean lies 9.4 ps ahead of the core's (tile-route-8).
+A partition is balanced to within half a delay buffer's step, about 11 ps, when it is early, and left as it is when it is late, because the flow adds delay and removes none. In tile-route-6 every partition lay within that step or after the top's registers, so none got a delay buffer. The divider and its input wire take about 45 ps, so the divider is fed from a core tree net that arrives about 45 ps plus the control tree's depth ahead of the core registers' mean. In sign-off the control port registers' mean lies 3.5 ps after the core's (tile-route-14).
 
 Margins
 ~~~~~~~
@@ -337,4 +337,4 @@ flow hold, core to control              110 ps       minimum delay without clock
 flow hold, control to core              80 ps        minimum delay without clock latency, flow only
 ======================================= ============ ===========================================================
 
-The flow's hold figures are flow settings, not sign-off exceptions, and sign-off judges every path at 0 ps with the 10 ps uncertainty. The results are thin (tile-route-8). Setup at ``SS_EOL`` is +18.6 ps in the partition and +20.8 ps at the top, and flat setup is +8.7 ps, +28.1 ps through the partition boundary. Hold at FF is +5.3 ps in the partition, +7.0 ps at the top and +5.3 ps flat, +7.0 ps through the partition boundary. These are release 1.0's figures; the flow on the main branch, which recovers the top's repair buffers, is measured in tile-route-12.
+The flow's hold figures are flow settings, not sign-off exceptions, and sign-off judges every path at 0 ps with the 10 ps uncertainty. The results are thin (tile-route-14, release 1.1). Setup at ``SS_EOL`` is +18.6 ps in the partition and +40.2 ps at the top, and flat setup is +21.9 ps, +86.0 ps through the partition boundary. Hold at FF is +5.3 ps in the partition, +6.7 ps at the top and +5.3 ps flat, +6.1 ps through the partition boundary.

@@ -296,3 +296,13 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router and deck)
      - 2,564.4 um2 of the top's 17,024 cells
      - :doc:`tile-route-13`
+   * - tile-route-14
+     - dslash_tile and dslash_rhs
+     - release 1.1: one ``make signoff`` on a fresh clone of 367ae9d, both levels from synthesis; SIGNOFF PASS at both levels with and without ``--release``, every project script passing
+     - +40.2 (SS_EOL, top); +18.6 (partition); +21.9 flat
+     - 0
+     - +6.7 (FF, shift, top); +5.3 (partition); +5.3 flat
+     - 0
+     - 0 (router and deck)
+     - 2,564.4 um2 of the top's 17,024 cells; 4,437.1 um2 in the partition
+     - :doc:`tile-route-14`

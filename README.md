@@ -2,36 +2,35 @@
 
 Mataram-DSLASH is a streaming HISQ staggered Dirac operator tile for a lattice QCD accelerator, in ASAP7 at 1.1 GHz for a seven-year continuous-load grade. It applies the operator to four right-hand sides at once: odd-site color vectors come in on a 128-bit valid/ready stream, fat and long links on a 256-bit credit link, and even-site results leave on a 128-bit stream, one result per right-hand side every 72 cycles. The design has two levels: the partition `dslash_rhs` (eight 256x128 window banks, two multiply-accumulate lanes), hardened once and placed four times, and the top `dslash_tile` (a 256-flit link buffer in four 256x64 SRAMs, vector distribution, result collection, the sweep sequencer and an AXI4-Lite register file).
 
-Release 1.0 is declared from run tile-route-8: one `make signoff` from a fresh clone with an empty build folder, which built both levels from synthesis to GDS with the ECO stage. The release commit is 1ad7ae8, the last commit that changes an input of a stage. In that run `signoff run` gives SIGNOFF PASS at `dslash_rhs` and `dslash_tile` on the end-of-life view, with and without the release bars (`--release`), and every one of the project's scripts passes: the four-state simulation, scan shift through every chain of both final netlists, the clock-layer share at both levels, the SLVT share, flat timing across the hierarchy at the slow and fast corners and the hand-off with its read-backs. The throughput run meets its figure at both levels.
-
-Work toward release 1.1, which removes the top's repair buffers at their causes, is on the main branch and not yet released. Its flow builds the top with 17,032 placed cells against 23,739 in release 1.0 (run tile-route-12), still above the 15,600 that 1.1 aims at, and has not yet given SIGNOFF PASS; the Status section lists what is open.
+Release 1.1 is declared from run tile-route-14: one `make signoff` from a fresh clone with an empty build folder, which built both levels from synthesis to GDS with the ECO stage. The release commit is 367ae9d, the last commit that changes an input of a stage. In that run `signoff run` gives SIGNOFF PASS at `dslash_rhs` and `dslash_tile` on the end-of-life view, with and without the release bars (`--release`), and `signoff run --record` at both levels afterwards wrote `runs/signoff.csv` as committed; every one of the project's scripts passes: the four-state simulation, scan shift through every chain of both final netlists, the clock-layer share at both levels, the SLVT share, flat timing across the hierarchy at the slow and fast corners and the hand-off with its read-backs. Release 1.1 removed most of the top's repair buffers at their causes: the top places 17,024 cells against 23,739 in release 1.0, still above the 15,600 that it aimed at (a row in `signoff/pending`), and the hub draws 23.82 mW against 24.72 mW.
 
 ![dslash_tile after routing: the four partitions in their slots, the hub in the upper middle slot with the link SRAMs along its top edge, and the router's notch at the upper right](doc/pictures/dslash_tile_routed.png)
 
 ## Targets and results
 
-These are release 1.0's figures. Each comes from run tile-route-8 (commit 1ad7ae8): `signoff run` at each level in `make signoff`, and the project's scripts on that run's final databases. Its partition repeats rhs-route-6, with the same final netlist and sign-off figures. The SRAMs have typical views only, so paths through them and power figures are estimates.
+These are release 1.1's figures. Each comes from run tile-route-14 (commit 367ae9d): `signoff run` at each level in `make signoff`, and the project's scripts on that run's final databases. Its partition repeats rhs-route-6 and tile-route-8, with the same final netlist and sign-off figures. The SRAMs have typical views only, so paths through them and power figures are estimates.
 
-| Target | Limit | Measured | Source in tile-route-8 |
+| Target | Limit | Measured | Source in tile-route-14 |
 |---|---|---|---|
 | Throughput over two output planes | at most 75.78 cycles a result | 72.03 | bench `+test=workload`, `signoff run` at both levels |
 | Setup at `SS_EOL`, partition | 0 or better | +18.6 ps | signoff |
-| Hold at FF, partition | 0 or better | +5.3 ps | signoff |
-| Setup at `SS_EOL`, top | 0 or better | +20.8 ps (`vec_valid` to a clock gate's enable in `u_vector_distribution`) | signoff |
-| Hold at FF, top | 0 or better | +7.0 ps | signoff |
-| Flat setup across the hierarchy at `SS_EOL` | 0 or better | +8.7 ps; +28.1 ps through the partition boundary | `make flat-timing-slow` |
-| Flat hold across the hierarchy at FF | 0 or better | +5.3 ps; +7.0 ps through the partition boundary | `make flat-timing-fast` |
-| Clock length above the leaf level on the top two signal layers | at least 90% | 92.81% (M5, M6) partition; 90.56% of 5,099 um (M6, M7) top | `make clock-layers` |
-| SLVT share of cells | at most 32% per level | 0.46% partition, 3.50% top | `make vt-share` |
+| Hold at FF, partition | 0 or better; release 1.1 keeps at least +5 ps | +5.3 ps | signoff |
+| Setup at `SS_EOL`, top | 0 or better | +40.2 ps (`res_ready` to `u_result_collection/sites_done[9]`) | signoff |
+| Hold at FF, top | 0 or better; release 1.1 keeps at least +5 ps | +6.7 ps (`axi_awvalid` in shift mode); +9.9 ps in func mode | signoff |
+| Flat setup across the hierarchy at `SS_EOL` | 0 or better; release 1.1 keeps at least +8 ps | +21.9 ps; +86.0 ps through the partition boundary | `make flat-timing-slow` |
+| Flat hold across the hierarchy at FF | 0 or better; release 1.1 keeps at least +5 ps | +5.3 ps; +6.1 ps through the partition boundary | `make flat-timing-fast` |
+| Clock length above the leaf level on the top two signal layers | at least 90% | 92.81% of 3,443 um (M5, M6) partition; 91.99% of 4,760 um (M6, M7) top | `make clock-layers` |
+| SLVT share of cells | at most 32% per level | 0.46% partition, 2.72% top | `make vt-share` |
 | Static IR drop | 0.6% partition, 1.4% top | 0.24% VDD and 0.28% VSS partition; 1.27% VDD and 1.36% VSS top | signoff |
-| Max transition, data | 110 ps | 96.9 ps partition; 101.5 ps top | signoff |
-| Max transition, clock | 60 ps | 29.4 ps partition; 34.5 ps top (TT, the corner that sign-off reports) | signoff |
-| Port skew of `core_clk` at the top | at most 45.45 ps | 40.8 ps at `SS_EOL` | signoff |
+| Max transition, data | 110 ps | 96.9 ps partition; 101.0 ps top | signoff |
+| Max transition, clock | 60 ps | 29.4 ps partition; 38.3 ps top (TT, the corner that sign-off reports) | signoff |
+| Port skew of `core_clk` at the top | at most 45.45 ps | 41.7 ps at `SS_EOL` | signoff |
 | Partition starting utilization | 54% | 53.47% | floorplan |
 | Partition die | 166.08 x 174.96 um, at most 29,060 um2 | 29,057 um2 | signoff goals |
 | Top die | at most 193,530 um2 | 190,814 um2 (522.72 x 365.04 um box, notch 172.8 x 144.72 um) | signoff goals |
-| Partition cells | about 24,000 | 27,809 at synthesis, 24,886 logic cells placed | signoff, placement |
-| Top's own cells | about 13,000 | 10,336 at synthesis; 23,739 in the final database (fill, taps and macros aside), 7,336 of them hold buffers added at the clock tree | signoff, final report |
+| Partition cells | about 24,000 | 27,809 at synthesis, 24,886 logic cells of 34,555 placed | signoff size, placement |
+| Top's own cells | about 13,000; at most 15,600 placed for release 1.1 | 10,336 at synthesis, 9,786 logic cells; **17,024 placed, over the 15,600** (`signoff/pending`), with 6,559 repair buffers: 4,446 for slew, 1,565 for hold, 548 at ports | signoff size, placement; `scripts/report/repair_buffers.tcl` |
+| Hub power in the workload at `SS_EOL` (the top less its four partitions) | no higher than release 1.0's 24.72 mW | 23.82 mW (246.30 mW less 4 x 55.62 mW) | signoff power at both levels |
 | DRC, LVS, routing | no marker beyond a stock block's | none at either level | signoff |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | signoff mutants |
 | Mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | signoff mutants |
@@ -45,22 +44,21 @@ These are release 1.0's figures. Each comes from run tile-route-8 (commit 1ad7ae
 | Release | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | 1ad7ae8 | tile-route-8 | both levels to SIGNOFF PASS with the release bars from one `make signoff` on a fresh clone |
+| 1.1 | 367ae9d | tile-route-14 | the top's repair buffers removed at their causes: 17,024 placed cells against 23,739 (13,240 repair buffers to 6,559), hub power 24.72 to 23.82 mW, clock-layer share 90.56% to 91.99%; hold cells for hold repair, scan chains stitched again by leaf clock net after the tree, the port reference read on the finished tree, hold margins by path kind, the trunk guides' end cells on the other clock layer; partition unchanged |
 
-Every release stays buildable from its commit: clone the repository, check out the commit, link `build/` to an empty folder and run `make signoff`. Release 1.0 needs nothing that the main branch added later.
+Every release stays buildable from its commit: clone the repository, check out the commit, link `build/` to an empty folder and run `make signoff`. A release needs nothing that the main branch added later.
 
 ## Status
 
-Closed: the specification, interface and review table; the bit-exact model and its precision check; the RTL of both levels; the self-checking bench (twelve runs, coverage and mutants in CI); the end-of-life Liberty set-up; constraints for both modes at both levels; full scan at both levels; inferred clock gates; both levels to SIGNOFF PASS on their frozen outlines in one `make signoff` from a clean checkout, with the release bars (tile-route-8); the ECO stage on each level's routed database, with the top's slow-corner pass, as a fixed stage of `make final-LEVEL`; the top's clock-layer share, flat timing across the hierarchy and the project's other scripts on the final databases; the hand-off views of both levels with their read-backs.
+Closed: the specification, interface and review table; the bit-exact model and its precision check; the RTL of both levels; the self-checking bench (twelve runs, coverage and mutants in CI); the end-of-life Liberty set-up; constraints for both modes at both levels; full scan at both levels; inferred clock gates; both levels to SIGNOFF PASS on their frozen outlines in one `make signoff` from a clean checkout, with the release bars (tile-route-8 for release 1.0, tile-route-14 for release 1.1); the ECO stage on each level's routed database, with the top's slow-corner pass, as a fixed stage of `make final-LEVEL`; the top's clock-layer share, flat timing across the hierarchy and the project's other scripts on the final databases; the hand-off views of both levels with their read-backs; the top's repair buffers cut from 13,240 to 6,559.
 
-Open, on the main branch toward release 1.1, with the rows of `signoff/pending`:
+Open, with the row of `signoff/pending`:
 
-- The top's placed cells. Release 1.0 placed 23,739 cells at the top, 13,240 of them repair buffers. Four attempts removed buffers at their causes: the library's hold cells for hold repair, the port reference register read on the finished tree (tile-route-9, 19,620 cells); the scan chains stitched again by leaf clock net once the tree exists (tile-route-10, 18,768 after global routing); hold margins by path kind from the measured effect of routing, a fanout limit of 40 and the stock slew margin on the global routes (tile-route-11, 17,021); and the AXI inputs' flow margin restored with the slow-corner ECO repairing the remaining slews (tile-route-12, 17,032). The best, 17,021 in tile-route-11, is above the target of 15,600. What remains is about 4,400 slew buffers on the hub's long nets, which at `SS_EOL` its x1 and x2 cells drive over the 110 ps limit after about 6 to 11 fF, and hold cells on the link inputs and the link SRAMs' inputs. The hub's power in the workload, the top's less its four partitions', fell from 24.72 mW to 23.82 mW (tile-route-12). runs/tile-place-2.rst lists the placement trials that did not help.
-- Sign-off of the top built by the main branch's flow: tile-route-13, a routed trial of commit 367ae9d, gives SIGNOFF PASS at the top (setup +40.2 ps at `SS_EOL`, hold +6.7 ps at FF, flat setup +21.9 ps and flat hold +5.3 ps, 17,024 placed cells), and its `signoff run --record` wrote the top's rows of `runs/signoff.csv`. The clock-layer share at the top is 91.99% there, after commit 367ae9d put the trunk guides' end cells on the other clock layer (89.69% in tile-route-12). Release 1.1 comes from one `make signoff` on a fresh clone, which has to repeat those figures.
-- The top's `core_clk` port registers spread 41.7 ps from their mean at `SS_EOL` in tile-route-12 (40.8 ps in release 1.0), against a limit of 45.45 ps.
+- The top's placed cells. Release 1.1 places 17,024 cells at the top against the 15,600 that it aimed at (23,739 in release 1.0). Five runs worked at the causes: the library's hold cells for hold repair and the port reference register read on the finished tree (tile-route-9, 19,620 cells); the scan chains stitched again by leaf clock net once the tree exists (tile-route-10, 18,768 after global routing); hold margins by path kind from the measured effect of routing, a fanout limit of 40 and the stock slew margin on the global routes (tile-route-11, 17,021); the AXI inputs' flow margin restored with the slow-corner ECO repairing the remaining slews (tile-route-12, 17,032); the trunk guides' end cells (tile-route-13 and the release run, 17,024). What remains is about 4,400 slew buffers on the hub's long nets, which at `SS_EOL` its x1 and x2 cells drive over the 110 ps limit after about 6 to 11 fF, and hold cells on the link inputs and the link SRAMs' inputs. runs/tile-place-2.rst lists the placement trials that did not help.
 
 RTL freeze is declared at commit d9b68a0, the last change to `rtl/`. It guards the partition's assertions until a reset has been seen, because a gate-level run starts its registers at random, and leaves the synthesized logic as it was at commit 48da82c. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
 
-Known weaknesses: eleven mutants survive (four at the top, seven in the partition), each with a reason from the RTL that no test at the tile's ports can see it (the Verification page lists them), which is an argument and not a proof. The bench's release and restart checks pin hub latencies (20 and 121 cycles), which the interface page states under Run and throughput. The bench measures throughput from the first result word less `RESULT_LATENCY`, so the window is a few cycles short of the interface's definition (about 0.01 cycles a result). The top's clock follow-up balances each partition against the registers' mean that the partition's abstract writes; with one delay buffer a step of about 21 ps, the partitions came out from 10.7 ps before to 19.6 ps after the top's registers in tile-route-6's estimate. The top's flow mode repairs hold with margins that stand for sign-off's modes (AXI inputs -20 ps for shift mode, core to control 110 ps and control to core 80 ps without clock latency); they are flow settings, not sign-off exceptions, and their reasons are in the constraints. An OpenSTA session of our own with `scan_en` held at 1 passes no clock through the inferred clock gates, so `make input-hold` times func mode only; release 1.0's record took its empty shift-mode result as no hold path from the AXI inputs, which tile-route-9 disproved. Margins are thin: in release 1.0 hold at FF is +5.3 ps in the partition and +7.0 ps at the top, flat setup +8.7 ps and flat hold +5.3 ps, and flat setup's worst path runs from `vec_valid` into the vector distribution, as at the top alone. Two scan nets run 171 um below `u_rhs1`, where no row takes a buffer; they meet the slew limit only on a wide M6 wire that the slow-corner ECO lays, and a later change that reroutes them with the incremental global router puts them back on M2.
+Known weaknesses: eleven mutants survive (four at the top, seven in the partition), each with a reason from the RTL that no test at the tile's ports can see it (the Verification page lists them), which is an argument and not a proof. The bench's release and restart checks pin hub latencies (20 and 121 cycles), which the interface page states under Run and throughput. The bench measures throughput from the first result word less `RESULT_LATENCY`, so the window is a few cycles short of the interface's definition (about 0.01 cycles a result). The top's clock follow-up balances each partition against the registers' mean that the partition's abstract writes; with one delay buffer a step of about 21 ps, the partitions came out from 10.7 ps before to 19.6 ps after the top's registers in tile-route-6's estimate. The top's flow mode repairs hold with margins that stand for sign-off's modes (AXI inputs -20 ps for shift mode, core to control 110 ps and control to core 80 ps without clock latency); they are flow settings, not sign-off exceptions, and their reasons are in the constraints. An OpenSTA session of our own with `scan_en` held at 1 passes no clock through the inferred clock gates, so `make input-hold` times func mode only; release 1.0's record took its empty shift-mode result as no hold path from the AXI inputs, which tile-route-9 disproved. Margins are thin: in release 1.1 hold at FF is +5.3 ps in the partition and +6.7 ps at the top, flat hold +5.3 ps, and the top's `core_clk` port registers spread 41.7 ps against 45.45 ps. One net, `u_axi_regs/net15198`, runs 170 um below `u_rhs1`, where no row takes a buffer; it meets the slew limit only on the M6 route that the global-route stage gives it, and a later change that reroutes it with the incremental global router without that step puts it back on M2.
 
 ## Using it
 

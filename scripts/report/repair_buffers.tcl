@@ -10,14 +10,14 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # Find the repair buffers
-# The resizer names its buffers by purpose: hold for hold repair, and wire, place, load_slew, split
-# and rebuffer for slew, capacitance and setup repair, after the hierarchy of the cell they serve.
-# Port buffers (input, output) are counted apart.
+# The resizer names its buffers by purpose: hold for hold repair, and wire, place, load_slew, split,
+# fanout and rebuffer for slew, capacitance, fanout and setup repair, after the hierarchy of the cell
+# they serve. Port buffers (input, output) are counted apart.
 proc purpose {inst} {
-    if {![regexp {(?:^|/)(hold|wire|place|load_slew|split|rebuffer|max_cap|input|output)[0-9]+$} [$inst getName] -> prefix]} {
+    if {![regexp {(?:^|/)(hold|wire|place|load_slew|split|fanout|rebuffer|max_cap|input|output)[0-9]+$} [$inst getName] -> prefix]} {
         return ""
     }
-    return [dict get {hold hold wire slew place slew load_slew slew split slew rebuffer slew max_cap slew input port output port} $prefix]
+    return [dict get {hold hold wire slew place slew load_slew slew split slew fanout slew rebuffer slew max_cap slew input port output port} $prefix]
 }
 
 # Follow a net through repair buffers to its source and its loads
@@ -65,17 +65,34 @@ proc loads_of {net} {
 # Name the class of a net from its ends
 # The first rule that matches an end wins, so a scan path through a partition counts as scan. A net
 # that matches no rule is counted under the unit that drives it.
-set rules {
-    scan {^port scan_|/SI$|/SE$|^pin u_rhs[0-9]/scan_}
-    axi {^port axi_|^pin u_axi_regs/}
-    vector {^port vec_}
-    link {^port lnk_}
-    credit {^port crd_}
-    result {^port res_|^pin u_rhs[0-9]/(result_|site_ready|plane_read_done)}
-    fill {^pin u_rhs[0-9]/fill_}
-    broadcast {^pin u_rhs[0-9]/(bcast_data|site_go|sweep_start|plane_filled)}
-    reset {rst_n}
-    clock {^pin u_rhs[0-9]/core_clk|/CLK$}
+if {[$block getName] eq "dslash_rhs"} {
+    # In the partition the bank inputs take the write bus, the fill enables and the read address,
+    # and the lanes take the read word registers' outputs, the operand registers and the lanes'
+    # own logic up to the accumulators.
+    set rules {
+        scan {^port scan_|/SI$|/SE$}
+        reset {rst_n}
+        clock {/CLK$|/clk$}
+        {bank inputs} {^port fill_|^pin fill_|/u_macro/(addr_in|wd_in|we_in|ce_in|w_mask_in)}
+        {bank read data} {/u_macro/rd_out|^pin u_read_mux/(?!data)}
+        broadcast {^port (bcast_data|site_go|sweep_start|plane_filled)|^pin (bcast_in|go_in|sweep_start_in|plane_filled_in|g_lane[^/]*link_element)}
+        lanes {^pin (u_read_mux/data|operand|g_lane)}
+        results {^port result_|^pin u_renorm/}
+        control {^port (site_ready|plane_read_done)|^pin u_sequencer/}
+    }
+} else {
+    set rules {
+        scan {^port scan_|/SI$|/SE$|^pin u_rhs[0-9]/scan_}
+        axi {^port axi_|^pin u_axi_regs/}
+        vector {^port vec_}
+        link {^port lnk_}
+        credit {^port crd_}
+        result {^port res_|^pin u_rhs[0-9]/(result_|site_ready|plane_read_done)}
+        fill {^pin u_rhs[0-9]/fill_}
+        broadcast {^pin u_rhs[0-9]/(bcast_data|site_go|sweep_start|plane_filled)}
+        reset {rst_n}
+        clock {^pin u_rhs[0-9]/core_clk|/CLK$}
+    }
 }
 proc class_of {ends rules} {
     foreach {class pattern} $rules {
@@ -125,6 +142,7 @@ proc layer_lengths {net} {
 # Count the buffers
 set counts [dict create]
 set lengths [dict create]
+set trees [dict create]
 set total 0
 foreach inst [$block getInsts] {
     set kind [purpose $inst]
@@ -137,6 +155,7 @@ foreach inst [$block getInsts] {
     set ends [concat [list [source_of $input]] [loads_of $output]]
     set class [class_of $ends $rules]
     dict incr counts "$class $kind"
+    dict incr trees [list $class [lindex $ends 0]]
     dict for {layer length} [layer_lengths $output] {
         dict incr lengths "$class $layer" $length
     }
@@ -172,6 +191,49 @@ foreach class [concat [dict keys $rules] $others] {
     foreach layer $layers {
         set length [expr {[dict exists $lengths "$class $layer"] ? [dict get $lengths "$class $layer"] : 0}]
         append line [format " %7.0f" [ord::dbu_to_microns $length]]
+    }
+    puts $line
+}
+
+# List the sources with the most repair buffers
+# A source drives a tree of repair buffers. Its loads, the driving cell and the tree's length by
+# layer show whether a stronger driver, a shorter route or a higher layer would serve.
+proc tree_of {net} {
+    set nets [list $net]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isInputSignal] && [purpose [$iterm getInst]] ne ""} {
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $nets
+}
+set heaviest [lrange [lsort -integer -decreasing -stride 2 -index 1 $trees] 0 39]
+puts "repair buffers: the 20 sources with the most buffers (loads, driver, um by layer of the tree)"
+foreach {key count} $heaviest {
+    lassign $key class source
+    set line [format "repair buffers: %4d %-16s %s" $count $class $source]
+    if {[regexp {^pin (.+)/([^/]+)$} $source -> name terminal]} {
+        set inst [$block findInst $name]
+        set net [[$inst findITerm $terminal] getNet]
+        set tree_lengths [dict create]
+        foreach tree_net [tree_of $net] {
+            dict for {layer length} [layer_lengths $tree_net] {
+                dict incr tree_lengths $layer $length
+            }
+        }
+        append line [format " loads %d driver %s" [llength [loads_of $net]] [[$inst getMaster] getName]]
+        dict for {layer length} $tree_lengths {
+            append line [format " %s %.0f" $layer [ord::dbu_to_microns $length]]
+        }
     }
     puts $line
 }

@@ -143,7 +143,7 @@ route-$(1): $(BUILD)/$(1)/route.done
 final-$(1): $(BUILD)/$(1)/final.done
 
 $(BUILD)/$(1)/cts.inputs: FORCE $(BUILD)/$(1)/resize.done
-	$$(call record_inputs,$(BUILD)/$(1)/resize.done flow/common/sram_clock.tcl $(wildcard flow/$(1)/clock*.tcl flow/$(1)/ctrl_clock.tcl flow/$(1)/control_paths.tcl flow/$(1)/scan_order.tcl),)
+	$$(call record_inputs,$(BUILD)/$(1)/resize.done flow/common/sram_clock.tcl $(wildcard flow/$(1)/clock*.tcl flow/$(1)/ctrl_clock.tcl flow/$(1)/control_paths.tcl) flow/common/scan_order.tcl,)
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.inputs
 	@echo "cts-$(1): started $$$$(date +%T)"

@@ -27,10 +27,10 @@ if {$sdc_mode eq "func"} {
 source build/kit/transition_limits.tcl
 
 # Fanout in the flow
-# Repair splits nets above 20 loads. A 63-load operand select in a lane had a routed slew of 173 ps,
-# half again the global-route estimate, because its detours are not in the estimate.
+# Repair splits nets above 40 loads. A limit of 20 split the lanes' wide selects and enables, and the
+# slews of long nets are repaired again on the global routes.
 if {$sdc_mode eq "flow"} {
-    set_max_fanout 20 [current_design]
+    set_max_fanout 40 [current_design]
 }
 
 # On-chip variation

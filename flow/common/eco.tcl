@@ -58,9 +58,16 @@ proc summary {stage} {
 extract before $::env(RESULTS_DIR)/5_route.odb
 set before [summary before]
 
+# Set the repair margins
+# Setup is repaired when it is below ECO_SETUP_MARGIN (0 unless the level sets it), and then to that
+# margin or 5 ps, whichever is more. Hold is repaired to ECO_HOLD_MARGIN (0 unless set).
+set setup_floor [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set setup_margin [expr {max(5, $setup_floor)}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
 # Keep the routed database when nothing needs repair
 set data_violations [expr {[dict get $before slew_data] + [dict get $before cap_data] + [dict get $before fanout_data]}]
-if {$data_violations == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0} {
+if {$data_violations == 0 && [dict get $before setup] >= $setup_floor && [dict get $before hold] >= $hold_margin} {
     puts "eco: nothing to repair, the routed database is written unchanged"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     puts "eco: after [dict get $before line]"
@@ -102,27 +109,26 @@ read_spef $::env(OBJECTS_DIR)/eco_before.spef
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10 -verbose
-# Setup is repaired on the extraction to 5 ps above zero, by threshold swaps, sizing and buffers;
-# gate cloning and buffer removal are left out, since they move or remove cells that keep their
-# wires. The flow's own repair at global route left paths at +0.1 ps that sign-off read at -9.2 ps
-# (run tile-route-4); the ECO's extraction read the same -9.2 ps (run tile-eco-1).
+# Setup is repaired on the extraction by threshold swaps, sizing and buffers; gate cloning and
+# buffer removal are left out, since they move or remove cells that keep their wires. The flow's own
+# repair at global route left paths at +0.1 ps that sign-off read at -9.2 ps (run tile-route-4); the
+# ECO's extraction read the same -9.2 ps (run tile-eco-1).
 # At the top, paths into the control registers are left out of this repair. With the slow and fast
 # corners loaded together, the divided control clock takes part of its latency from the fast corner,
 # and the control registers' capture edge read 141 ps early at the slow corner: -158 ps on the AXI
 # response registers against +7 ps with the slow corner alone (clock tree database of run
 # tile-route-5). Sign-off, one corner at a time, times those paths.
-if {[dict get $before setup] < 0} {
+if {[dict get $before setup] < $setup_floor} {
     set control_clocks [get_clocks -quiet ctrl_clk]
     if {[llength $control_clocks]} {
         set_false_path -setup -to $control_clocks
     }
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
     if {[llength $control_clocks]} {
         unset_path_exceptions -setup -to $control_clocks
     }
 }
-if {[info exists ::env(ECO_HOLD_MARGIN)] || [dict get $before hold] < 0} {
-    set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+if {[dict get $before hold] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -verbose
 }
 

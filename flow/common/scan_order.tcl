@@ -1,4 +1,4 @@
-# dslash_tile scan order on the clock tree
+# Scan order on the clock tree
 
 set block [ord::get_db_block]
 

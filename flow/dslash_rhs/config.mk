@@ -25,9 +25,26 @@ export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-# Sign-off read the fast corner's hold 9 ps below the flow's estimate (+5.8 ps against a margin of
-# 15 ps, run rhs-route-3), so the margin leaves about 10 ps at sign-off for the top's flat timing.
-export HOLD_SLACK_MARGIN = 20
+# The timing-driven placer's own buffers are dropped, and repair buffers the legal placement. Kept,
+# they were laid while the cells still overlapped, and the placer then spread them: the write bus
+# ran along the bottom edge to the far bank pairs, and the bank inputs took 2,135 slew buffers at
+# the resize stage against 1,091 without them (runs/rhs-place-2.rst).
+export GPL_KEEP_OVERFLOW = 0
+# Slews are repaired without margin on the placement estimate, and with 10% on the global routes and
+# 15% on the ECO's extraction, where the wires are known. The 10% margin at placement cost 426 more
+# buffers at the resize stage, 243 more after global routing (runs/rhs-place-2.rst).
+export SLEW_MARGIN = 0
+# Hold is repaired to 5 ps after global routing and in the ECO, the floor that sign-off keeps. The
+# clock tree stage repairs each kind of path to that floor plus what routing moved it (see clock.tcl).
+export HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+# Setup is repaired to 20 ps in the flow and to 15 ps on the ECO's extraction. With both at their
+# defaults, the lanes' combine paths ended at +8.3 ps at sign-off (run rhs-route-8).
+export SETUP_SLACK_MARGIN = 20
+export ECO_SETUP_MARGIN = 15
+export CTS_SRAM_HOLD_MARGIN = 20
+export CTS_HOLD_MARGIN = 10
+export CTS_LEAF_HOLD_MARGIN = 7
 # The read word registers are fixed under the bank row for global placement. The scan chains are
 # stitched by location once the cells are placed, ahead of the stage checks.
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place_before.tcl

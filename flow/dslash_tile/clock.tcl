@@ -94,7 +94,7 @@ foreach partition [get_cells -filter "ref_name == dslash_rhs" u_rhs*] {
 }
 
 # Order the scan chains by leaf clock net
-source $::env(BLOCK_FLOW)/scan_order.tcl
+source $::env(PROJECT_ROOT)/flow/common/scan_order.tcl
 estimate_parasitics -placement
 
 # Buffer the scan mode port

@@ -204,7 +204,7 @@ The outline of the partition is frozen at 166.08 x 174.96 um (29,057 um2). The f
 
 The eight banks stand in one row along the top edge, away from the pin corner, as four back-to-back pairs. Each SRAM has its pins on its left edge, so the second bank of a pair is mirrored and the pins of a pair face outward, into the pin channels. Three inner channels of 7 um face two pin edges each and two end channels of 3.5 um face one. Soft blockages keep global placement out of the channels and still let repair put hold buffers beside the SRAM pins. M5 and M6 over the banks are left for pin escape and the 1,024-bit read bus.
 
-The read mux and the lanes are placed below the middle of the row, where the read bus is shortest. The read mux's 104 word registers are fixed there for global placement, in eight rows of thirteen 6 um below the bank row, and the placer draws the mux between them and the bank pins. Without them the mux follows the lanes to the pin corner and the far bank pairs drive it over about 140 um. The signal pins stand in two runs at the lower left corner, where the interface registers are placed. The broadcast, fill and start inputs run along the bottom edge on M5, and the results, handshakes, clock, reset and scan up the left edge on M4, both at a pitch of 0.192 um.
+The read mux is placed below the middle of the row, where the read bus is shortest. Its 104 word registers are fixed there for global placement, in eight rows of thirteen 6 um below the bank row, and the placer draws the mux between them and the bank pins. Without them the mux follows the lanes to the pin corner and the far bank pairs drive it over about 140 um. The lanes are placed between the word registers and the pin corner, because all their other buses run to that corner: the link broadcast in, the accumulators to the renormalization and the results out. The renormalization sits at the corner. Held in a region under the middle of the row, the lanes took 15% more wire at global placement and 476 more repair buffers at the resize stage (run rhs-place-2), so the placer is left to put them there, and the lower right of the core stays nearly empty. The signal pins stand in two runs at the lower left corner, where the interface registers are placed. The broadcast, fill and start inputs run along the bottom edge on M5, and the results, handshakes, clock, reset and scan up the left edge on M4, both at a pitch of 0.192 um.
 
 Tile
 ~~~~

@@ -306,3 +306,33 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router and deck)
      - 2,564.4 um2 of the top's 17,024 cells; 4,437.1 um2 in the partition
      - :doc:`tile-route-14`
+   * - rhs-route-7
+     - dslash_rhs
+     - release 1.1's partition rebuilt to its final views at f7168c2; sign-off's timing, power, placement and size; repair buffers by class, power by group, hold moved by routing
+     - +18.6 (func, SS_EOL)
+     - 0
+     - +5.3 (func, FF)
+     - ``-``
+     - ``-``
+     - 4,437 cells, 34,555 placed (8,960 repair buffers)
+     - :doc:`rhs-route-7`
+   * - rhs-route-8
+     - dslash_rhs
+     - final views; hold cells and scan order by leaf at the clock tree, hold margins of 15 and 5 ps, fanout 40; sign-off's timing, power, placement and size
+     - +8.3 (func, SS_EOL), below the +10 kept
+     - 0
+     - +5.1 (func, FF)
+     - ``-``
+     - 0 (router)
+     - 4,204 cells, 30,980 placed (5,412 repair buffers)
+     - :doc:`rhs-route-8`
+   * - rhs-place-2
+     - dslash_rhs
+     - placement, its slew repair and global routing, trials on rhs-route-8's flow
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 4,768 to 5,408 repair buffers after global routing, against 5,408
+     - :doc:`rhs-place-2`

@@ -48,6 +48,10 @@ Trials
      - 3,675
      - 4,768
      - yes
+   * - the above, the write bus held out of the placement repair and repaired on its global routes
+     - 2,760
+     - 4,185
+     - yes
 
 Without the placer's buffers the bank inputs fell from 2,135 to 1,091 slew buffers at the resize stage. The lanes gained some (1,494 to 1,505 at resize, 1,566 to 1,940 after global routing), because the placer's buffers had also served their long control nets.
 
@@ -70,3 +74,8 @@ Density and slew margin
 ``PLACE_DENSITY`` 0.70 packed the cells tighter and saved 159 buffers after global routing, most of them in the lanes (1,940 to 1,846). It was not taken, because it saves little and the lanes' multiplier arrays are the congested part of the block.
 
 The placement repair kept a 10% slew margin, and the global-route rounds 25%, for the gap to sign-off's extraction. The ECO now repairs slews on its own extraction with 15%, so the placement estimate is repaired without a margin and the global-route rounds with 10%. The resize stage then placed 426 fewer buffers, and the rounds after global routing put 183 of them back (4,768 against 5,011).
+
+The write bus
+-------------
+
+Each bit of the write bus reaches the eight banks at its pin height, across the row and over the banks, where global routing puts it on M5 and M6 (15,738 um of M6 in the bank inputs' class after global routing). The placement estimate times every wire as the platform's average lower-layer wire, 32 ohm/um against 12 to 19 ohm/um on M6 and M5, and the resize stage buffered each bit about every 30 um. The last trial holds the 104 nets that reach four or more bank inputs (``dont_touch``) through the resize and clock tree stages and releases them before global routing, so that the stock repair after global routing buffers them on their routes. The bank inputs' slew buffers fell from 1,055 to 667 and their hold buffers from 197 to 155; the repair after global routing inserted 819 buffers instead of 302. Setup after global routing ended at +6.8 ps against the flow's 20 ps margin, on scan enable paths of the flow mode, which sign-off's modes hold constant.

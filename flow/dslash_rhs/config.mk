@@ -45,6 +45,9 @@ export ECO_SETUP_MARGIN = 15
 export CTS_SRAM_HOLD_MARGIN = 20
 export CTS_HOLD_MARGIN = 10
 export CTS_LEAF_HOLD_MARGIN = 7
+# The write bus is held out of the placement repair and repaired on its global routes (see
+# resize_before.tcl and grt.tcl).
+export PRE_RESIZE_TCL = $(BLOCK_FLOW)/resize_before.tcl
 # The read word registers are fixed under the bank row for global placement. The scan chains are
 # stitched by location once the cells are placed, ahead of the stage checks.
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place_before.tcl

@@ -8,3 +8,14 @@
 # rhs-route-3). With 0.10 on M5, a global route of the same clock-tree database kept every chain in
 # its channel. Over the whole block M5 is 15% used (global route of rhs-route-3).
 set_global_routing_layer_adjustment M5 0.10
+
+# Release the write bus
+# The resize stage held it for repair on its global routes (see resize_before.tcl).
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr released
+    }
+}
+puts "grt: $released held nets released for repair"

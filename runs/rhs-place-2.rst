@@ -1,7 +1,7 @@
 Partition, repair buffers at placement: trials on rhs-route-8's flow
 ====================================================================
 
-Trials of the partition's placement and its slew repair, each a clone of rhs-route-8's flow with one change, built from synthesis to global routing with 4 threads. Each is counted with ``scripts/report/repair_buffers.tcl`` on the resize stage's database (``3_4_place_resized``) and on the global-route database, and the unit centres come from the resized database.
+Trials of the partition's placement and its slew repair, each a clone of rhs-route-8's flow with the changes in its row (the last on rhs-route-9's flow), built from synthesis to global routing with 4 threads. Each is counted with ``scripts/report/repair_buffers.tcl`` on the resize stage's database (``3_4_place_resized``) and on the global-route database, and the unit centres come from the resized database.
 
 Where the slew buffers come from
 --------------------------------
@@ -48,7 +48,11 @@ Trials
      - 3,675
      - 4,768
      - yes
-   * - the above, the write bus held out of the placement repair and repaired on its global routes
+   * - rhs-route-9's flow (the two adopted above, setup margins and hold margins by kind), as built
+     - ``-``
+     - 4,647
+     - ``-``
+   * - rhs-route-9's flow, the write bus held out of the placement repair and repaired on its global routes
      - 2,760
      - 4,185
      - yes
@@ -78,4 +82,4 @@ The placement repair kept a 10% slew margin, and the global-route rounds 25%, fo
 The write bus
 -------------
 
-Each bit of the write bus reaches the eight banks at its pin height, across the row and over the banks, where global routing puts it on M5 and M6 (15,738 um of M6 in the bank inputs' class after global routing). The placement estimate times every wire as the platform's average lower-layer wire, 32 ohm/um against 12 to 19 ohm/um on M6 and M5, and the resize stage buffered each bit about every 30 um. The last trial holds the 104 nets that reach four or more bank inputs (``dont_touch``) through the resize and clock tree stages and releases them before global routing, so that the stock repair after global routing buffers them on their routes. The bank inputs' slew buffers fell from 1,055 to 667 and their hold buffers from 197 to 155; the repair after global routing inserted 819 buffers instead of 302. Setup after global routing ended at +6.8 ps against the flow's 20 ps margin, on scan enable paths of the flow mode, which sign-off's modes hold constant.
+Each bit of the write bus reaches the eight banks at its pin height, across the row and over the banks, where global routing puts it on M5 and M6 (15,738 um of M6 in the bank inputs' class after global routing). The placement estimate times every wire as the platform's average lower-layer wire, 32 ohm/um against 12 to 19 ohm/um on M6 and M5, and the resize stage buffered each bit about every 30 um. The last trial, on rhs-route-9's flow (commit 48ee60d), holds the 104 nets that reach four or more bank inputs (``dont_touch``) through the resize and clock tree stages and releases them before global routing, so that the stock repair after global routing buffers them on their routes. The bank inputs' slew buffers fell from 1,055 to 667 and their hold buffers from 197 to 155; the repair after global routing inserted 819 buffers instead of 302. Setup after global routing ended at +6.8 ps against the flow's 20 ps margin, on scan enable paths of the flow mode, which sign-off's modes hold constant.

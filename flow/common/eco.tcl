@@ -118,7 +118,9 @@ repair_design -slew_margin 15 -cap_margin 10 -verbose
 # and the control registers' capture edge read 141 ps early at the slow corner: -158 ps on the AXI
 # response registers against +7 ps with the slow corner alone (clock tree database of run
 # tile-route-5). Sign-off, one corner at a time, times those paths.
-if {[dict get $before setup] < $setup_floor} {
+# Setup and hold are read again after the slew repair, which can slow a path: in run rhs-route-9
+# the extraction read +21.5 ps of setup before the ECO and the slew repair left +7.8 ps.
+if {[sta::worst_slack -max] < $setup_floor} {
     set control_clocks [get_clocks -quiet ctrl_clk]
     if {[llength $control_clocks]} {
         set_false_path -setup -to $control_clocks
@@ -128,7 +130,7 @@ if {[dict get $before setup] < $setup_floor} {
         unset_path_exceptions -setup -to $control_clocks
     }
 }
-if {[dict get $before hold] < $hold_margin} {
+if {[sta::worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -verbose
 }
 

@@ -336,3 +336,13 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - ``-``
      - 4,768 to 5,408 repair buffers after global routing, against 5,408
      - :doc:`rhs-place-2`
+   * - rhs-route-9
+     - dslash_rhs
+     - final views in ``make signoff`` on a fresh clone of 48ee60d, stopped after the partition; placer's buffers dropped, slew margins on the routes, hold margins by kind, setup margins 20 and 15 ps; sign-off's timing, power, placement and size
+     - +7.8 (func, SS_EOL), below the +10 kept
+     - 0
+     - +5.7 (func, FF)
+     - ``-``
+     - 0 (router)
+     - 4,213 cells, 30,341 placed (4,755 repair buffers)
+     - :doc:`rhs-route-9`

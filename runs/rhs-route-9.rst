@@ -1,5 +1,5 @@
 Partition, area recovery, second attempt: placer's buffers dropped, margins by kind
-==================================================================================
+===================================================================================
 
 The second attempt at the partition's placed cells: ``make signoff`` in a fresh clone of commit 48ee60d with an empty build folder and 8 threads, stopped once the partition's final views were written. Over rhs-route-8 it adds what rhs-place-2 and rhs-route-7 found:
 

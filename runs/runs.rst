@@ -346,3 +346,23 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router)
      - 4,213 cells, 30,341 placed (4,755 repair buffers)
      - :doc:`rhs-route-9`
+   * - rhs-route-10
+     - dslash_rhs
+     - final views in ``make signoff`` on a fresh clone of 0bbb215 (brought to 73e83e9 during routing), the partition of tile-route-15; the write bus repaired on its global routes; sign-off's timing, power, placement and size
+     - +17.6 (func, SS_EOL)
+     - 0
+     - +6.1 (func, FF)
+     - ``-``
+     - 0 (router)
+     - 4,225 cells, 29,921 placed (4,325 repair buffers)
+     - :doc:`rhs-route-10`
+   * - rhs-route-11
+     - dslash_rhs
+     - final views in a clone of 73e83e9 with setup repaired to 10 ps in the flow; sign-off's timing, power, placement and size
+     - +19.3 (func, SS_EOL)
+     - 0
+     - +6.0 (func, FF)
+     - ``-``
+     - 0 (router)
+     - 4,213 cells, 29,846 placed (4,255 repair buffers)
+     - :doc:`rhs-route-10`

@@ -127,7 +127,7 @@ $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.inputs
 resize-$(1): $(BUILD)/$(1)/resize.done
 
 $(BUILD)/$(1)/resize.inputs: FORCE $(BUILD)/$(1)/place.done
-	$$(call record_inputs,$(BUILD)/$(1)/place.done $(wildcard flow/$(1)/resize_*.tcl),)
+	$$(call record_inputs,$(BUILD)/$(1)/place.done,)
 
 $(BUILD)/$(1)/resize.done: $(BUILD)/$(1)/resize.inputs
 	@echo "resize-$(1): started $$$$(date +%T)"

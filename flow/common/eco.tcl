@@ -130,8 +130,13 @@ if {[sta::worst_slack -max] < $setup_floor} {
         unset_path_exceptions -setup -to $control_clocks
     }
 }
+# Hold repair keeps the setup margin of a level with ECO_SETUP_MARGIN, since its buffers slow the
+# paths that they pad: in run rhs-route-12 it took the extraction's setup from +25.3 to +15.3 ps,
+# and sign-off read +9.5 ps. At the top the two-corner session reads paths into ctrl_clk short
+# (see above), so its hold repair keeps no setup margin.
+set hold_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $setup_margin : 0}]
 if {[sta::worst_slack -min] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -verbose
 }
 
 # Legalize the new and resized cells alone

@@ -25,11 +25,6 @@ export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-# The timing-driven placer's own buffers are dropped, and repair buffers the legal placement. Kept,
-# they were laid while the cells still overlapped, and the placer then spread them: the write bus
-# ran along the bottom edge to the far bank pairs, and the bank inputs took 2,135 slew buffers at
-# the resize stage against 1,091 without them (runs/rhs-place-2.rst).
-export GPL_KEEP_OVERFLOW = 0
 # Slews are repaired without margin on the placement estimate, and with 10% on the global routes and
 # 15% on the ECO's extraction, where the wires are known. The 10% margin at placement cost 426 more
 # buffers at the resize stage, 243 more after global routing (runs/rhs-place-2.rst).
@@ -38,17 +33,16 @@ export SLEW_MARGIN = 0
 # clock tree stage repairs each kind of path to that floor plus what routing moved it (see clock.tcl).
 export HOLD_SLACK_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
-# Setup is repaired to 20 ps in the flow and to 15 ps on the ECO's extraction. With both at their
-# defaults, the lanes' combine paths ended at +8.3 ps at sign-off (run rhs-route-8).
-export SETUP_SLACK_MARGIN = 20
+# Setup is repaired to 10 ps in the flow and to 15 ps on the ECO's extraction. With both at their
+# defaults, the lanes' combine paths ended at +8.3 ps at sign-off (run rhs-route-8); with 20 ps in
+# the flow, setup repair chose 2,696 SLVT cells and the partition drew 0.1 mW more (rhs-route-10).
+export SETUP_SLACK_MARGIN = 10
 export ECO_SETUP_MARGIN = 15
 export CTS_SRAM_HOLD_MARGIN = 20
 export CTS_HOLD_MARGIN = 10
 export CTS_LEAF_HOLD_MARGIN = 7
-# The write bus is held out of the placement repair and repaired on its global routes (see
-# resize_before.tcl and grt.tcl).
-export PRE_RESIZE_TCL = $(BLOCK_FLOW)/resize_before.tcl
-# The read word registers are fixed under the bank row for global placement. The scan chains are
+# The read word registers are fixed under the bank row for global placement, and the write bus is
+# held out of the placement repair and repaired on its global routes (see grt.tcl). The scan chains are
 # stitched by location once the cells are placed, ahead of the stage checks.
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place_before.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place_after.tcl

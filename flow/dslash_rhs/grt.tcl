@@ -10,7 +10,7 @@
 set_global_routing_layer_adjustment M5 0.10
 
 # Release the write bus
-# The resize stage held it for repair on its global routes (see resize_before.tcl).
+# Global placement held it for repair on its global routes (see place_before.tcl).
 set released 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isDoNotTouch]} {

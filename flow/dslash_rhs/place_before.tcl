@@ -90,3 +90,28 @@ set first [lindex $registers 0]
 set last [lindex $registers end]
 puts "place before: [llength $registers] read word registers fixed from ([um [[$first getBBox] xMin]], [um [[$first getBBox] yMin]])\
     to ([um [[$last getBBox] xMax]], [um [[$last getBBox] yMax]]), bank row bottom at [um $bank_bottom]"
+
+# Hold the write bus for repair on its global routes
+# Each bit of the write bus reaches all eight banks across the row, at its pin height over the
+# banks, where global routing puts it on M5 and M6. The placement estimate times it as an average
+# lower-layer wire: the timing-driven placer buffered each bit with 21 to 23 buffers over about
+# 1,000 um (run rhs-route-7), and the resize stage alone with about ten (rhs-place-2). Repaired on
+# its global routes it took 844 slew buffers in all (rhs-route-12). The nets are held through
+# placement and the clock tree and released before global routing.
+set held 0
+foreach net [$block getNets] {
+    set bank_inputs 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] ne "clk"} {
+            incr bank_inputs
+        }
+    }
+    if {$bank_inputs >= 4} {
+        $net setDoNotTouch 1
+        incr held
+    }
+}
+if {$held == 0} {
+    utl::error FLW 8 "place before: no net reaches four or more bank inputs"
+}
+puts "place before: $held write bus nets held for repair on their global routes"

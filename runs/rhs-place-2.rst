@@ -35,7 +35,7 @@ Trials
    * - ``GPL_KEEP_OVERFLOW = 0``: placer's buffers dropped
      - 4,101
      - 5,011
-     - yes
+     - in rhs-route-9 to rhs-route-11, then no (rhs-route-12)
    * - the above, lanes held in a region under the middle of the bank row
      - 4,577
      - ``-``
@@ -55,6 +55,10 @@ Trials
    * - rhs-route-9's flow, the write bus held out of the placement repair and repaired on its global routes
      - 2,760
      - 4,185
+     - yes
+   * - rhs-route-11's flow with the placer's buffers kept and the write bus held from global placement on (rhs-route-12)
+     - 2,898
+     - 3,822
      - yes
 
 Without the placer's buffers the bank inputs fell from 2,135 to 1,091 slew buffers at the resize stage. The lanes gained some (1,494 to 1,505 at resize, 1,566 to 1,940 after global routing), because the placer's buffers had also served their long control nets.

@@ -366,3 +366,23 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router)
      - 4,213 cells, 29,846 placed (4,255 repair buffers)
      - :doc:`rhs-route-10`
+   * - rhs-route-12
+     - dslash_rhs
+     - final views in a clone with the placer's buffers kept and the write bus held to global routing, setup margin 10 ps; sign-off's timing, power, placement and size
+     - +9.5 (func, SS_EOL), below the +10 kept
+     - 0
+     - +6.4 (func, FF)
+     - ``-``
+     - 0 (router)
+     - 4,051 cells, 29,436 placed (3,855 repair buffers)
+     - :doc:`rhs-route-12`
+   * - tile-route-15
+     - dslash_tile and dslash_rhs
+     - ``make signoff`` on a fresh clone of 0bbb215 (brought to 73e83e9), the top on the partition of rhs-route-10; partition SIGNOFF PASS with ``--record``, top SIGNOFF FAIL (electrical, clocks, record)
+     - ``-`` (top, slack passed); +17.6 (partition)
+     - 0
+     - ``-`` (top); +6.1 (partition)
+     - 0
+     - 0 (router)
+     - 6,451 repair buffers at the top; 29,921 partition cells placed
+     - :doc:`tile-route-15`

@@ -4,6 +4,8 @@ Mataram-DSLASH is a streaming HISQ staggered Dirac operator tile for a lattice Q
 
 Release 1.1 is declared from run tile-route-14: one `make signoff` from a fresh clone with an empty build folder, which built both levels from synthesis to GDS with the ECO stage. The release commit is 367ae9d, the last commit that changes an input of a stage. In that run `signoff run` gives SIGNOFF PASS at `dslash_rhs` and `dslash_tile` on the end-of-life view, with and without the release bars (`--release`), and `signoff run --record` at both levels afterwards wrote `runs/signoff.csv` as committed; every one of the project's scripts passes: the four-state simulation, scan shift through every chain of both final netlists, the clock-layer share at both levels, the SLVT share, flat timing across the hierarchy at the slow and fast corners and the hand-off with its read-backs. Release 1.1 removed most of the top's repair buffers at their causes: the top places 17,024 cells against 23,739 in release 1.0, still above the 15,600 that it aimed at (a row in `signoff/pending`), and the hub draws 23.82 mW against 24.72 mW.
 
+The main branch is past release 1.1 and is not signed off. It changes the partition's flow to remove its repair buffers at their causes (the library's hold cells, scan chains stitched again by leaf clock net, hold margins by path kind, a fanout limit of 40, the write bus repaired on its global routes): run rhs-route-12 places 29,436 partition cells against 34,555 in release 1.1, at 55.18 mW against 55.62 mW. The top has not yet been closed on the new partition: in run tile-route-15 its sign-off failed on four AXI4-Lite slews and on the port skew of both clocks (`signoff/pending`).
+
 ![dslash_tile after routing: the four partitions in their slots, the hub in the upper middle slot with the link SRAMs along its top edge, and the router's notch at the upper right](doc/pictures/dslash_tile_routed.png)
 
 ## Targets and results
@@ -53,6 +55,8 @@ Every release stays buildable from its commit: clone the repository, check out t
 Closed: the specification, interface and review table; the bit-exact model and its precision check; the RTL of both levels; the self-checking bench (twelve runs, coverage and mutants in CI); the end-of-life Liberty set-up; constraints for both modes at both levels; full scan at both levels; inferred clock gates; both levels to SIGNOFF PASS on their frozen outlines in one `make signoff` from a clean checkout, with the release bars (tile-route-8 for release 1.0, tile-route-14 for release 1.1); the ECO stage on each level's routed database, with the top's slow-corner pass, as a fixed stage of `make final-LEVEL`; the top's clock-layer share, flat timing across the hierarchy and the project's other scripts on the final databases; the hand-off views of both levels with their read-backs; the top's repair buffers cut from 13,240 to 6,559.
 
 Open, with the row of `signoff/pending`:
+
+- The partition's placed cells, power and the top on the new partition (release 1.2). Four runs cut the partition's placed cells from 34,555 to 29,436 (rhs-route-8 to rhs-route-12), against the 28,800 aimed at; what remains is slew repair on the lanes' own high-fanout nets, the write bus to the eight banks, the scan enable and the read bus. rhs-route-12 draws 55.18 mW, below release 1.1's 55.62 mW, and ended 0.5 ps under the +10 ps of setup that the release keeps, which the ECO's hold repair now protects. The top, re-closed in tile-route-15 on the partition of rhs-route-10, failed its sign-off: four AXI4-Lite nets that the ECO rerouted on M2 through the 2.2 um below `u_rhs1` reach 198 ps of slew, and the port registers of `core_clk` spread 51.7 ps and one of `ctrl_clk` 190 ps from their means.
 
 - The top's placed cells. Release 1.1 places 17,024 cells at the top against the 15,600 that it aimed at (23,739 in release 1.0). Five runs worked at the causes: the library's hold cells for hold repair and the port reference register read on the finished tree (tile-route-9, 19,620 cells); the scan chains stitched again by leaf clock net once the tree exists (tile-route-10, 18,768 after global routing); hold margins by path kind from the measured effect of routing, a fanout limit of 40 and the stock slew margin on the global routes (tile-route-11, 17,021); the AXI inputs' flow margin restored with the slow-corner ECO repairing the remaining slews (tile-route-12, 17,032); the trunk guides' end cells (tile-route-13 and the release run, 17,024). What remains is about 4,400 slew buffers on the hub's long nets, which at `SS_EOL` its x1 and x2 cells drive over the 110 ps limit after about 6 to 11 fF, and hold cells on the link inputs and the link SRAMs' inputs. runs/tile-place-2.rst lists the placement trials that did not help.
 

@@ -58,4 +58,12 @@ Setup ended at +9.5 ps, 0.5 ps under the +10 ps that the release keeps, on the r
     eco: 33 cells added, 41 cells to legalize
     eco: after setup +15.3 ps, hold +4.9 ps, slew 0 (0 on data nets) worst 93.2 ps of 110.0 ps, ...
 
-The ECO's hold repair now keeps the partition's 15 ps setup margin (commit 946b918).
+The ECO's hold repair now keeps the partition's 15 ps setup margin (commit 946b918). The ECO and final stages ran again in the same clone with that ECO, from the same routed database: its hold repair again put 33 cells in, and setup stayed at +25.2 ps on the extraction:
+
+.. code-block:: text
+
+    eco: after setup +25.2 ps, hold +5.5 ps, slew 0 (0 on data nets) worst 93.2 ps of 110.0 ps, ...
+    figures: ... cell_area_um2=4051.4 power_mw=55.182 period_ns=0.909 setup_slack_ns=0.010851 hold_slack_ns=0.006439 ...
+    placed_cells=29436 logic_cells=24886
+
+Sign-off then read +10.9 ps of setup on the same reset path and +6.4 ps of hold (``g_lane[0].u_lane/partial_carry[2][5]`` to ``g_lane[1].u_lane/term_im[9]``), with the placed cells and power unchanged. The margin above the +10 ps floor is thin: the ECO's extraction and flow-mode constraints read this reset path 14 ps better than sign-off does.

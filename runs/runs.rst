@@ -369,7 +369,7 @@ One row for each run that decided something. Times are ideal-clock figures at ``
    * - rhs-route-12
      - dslash_rhs
      - final views in a clone with the placer's buffers kept and the write bus held to global routing, setup margin 10 ps; sign-off's timing, power, placement and size
-     - +9.5 (func, SS_EOL), below the +10 kept
+     - +9.5 (func, SS_EOL), below the +10 kept; +10.9 with the ECO of 946b918
      - 0
      - +6.4 (func, FF)
      - ``-``

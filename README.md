@@ -56,7 +56,7 @@ Closed: the specification, interface and review table; the bit-exact model and i
 
 Open, with the row of `signoff/pending`:
 
-- The partition's placed cells, power and the top on the new partition (release 1.2). Four runs cut the partition's placed cells from 34,555 to 29,436 (rhs-route-8 to rhs-route-12), against the 28,800 aimed at; what remains is slew repair on the lanes' own high-fanout nets, the write bus to the eight banks, the scan enable and the read bus. rhs-route-12 draws 55.18 mW, below release 1.1's 55.62 mW, and ended 0.5 ps under the +10 ps of setup that the release keeps, which the ECO's hold repair now protects. The top, re-closed in tile-route-15 on the partition of rhs-route-10, failed its sign-off: four AXI4-Lite nets that the ECO rerouted on M2 through the 2.2 um below `u_rhs1` reach 198 ps of slew, and the port registers of `core_clk` spread 51.7 ps and one of `ctrl_clk` 190 ps from their means.
+- The partition's placed cells, power and the top on the new partition (release 1.2). Four runs cut the partition's placed cells from 34,555 to 29,436 (rhs-route-8 to rhs-route-12), against the 28,800 aimed at; what remains is slew repair on the lanes' own high-fanout nets, the write bus to the eight banks, the scan enable and the read bus. rhs-route-12 draws 55.18 mW, below release 1.1's 55.62 mW, with +10.9 ps of setup and +6.4 ps of hold at sign-off once the ECO's hold repair keeps the setup margin. The top, re-closed in tile-route-15 on the partition of rhs-route-10, failed its sign-off: four AXI4-Lite nets that the ECO rerouted on M2 through the 2.2 um below `u_rhs1` reach 198 ps of slew, and the port registers of `core_clk` spread 51.7 ps and one of `ctrl_clk` 190 ps from their means.
 
 - The top's placed cells. Release 1.1 places 17,024 cells at the top against the 15,600 that it aimed at (23,739 in release 1.0). Five runs worked at the causes: the library's hold cells for hold repair and the port reference register read on the finished tree (tile-route-9, 19,620 cells); the scan chains stitched again by leaf clock net once the tree exists (tile-route-10, 18,768 after global routing); hold margins by path kind from the measured effect of routing, a fanout limit of 40 and the stock slew margin on the global routes (tile-route-11, 17,021); the AXI inputs' flow margin restored with the slow-corner ECO repairing the remaining slews (tile-route-12, 17,032); the trunk guides' end cells (tile-route-13 and the release run, 17,024). What remains is about 4,400 slew buffers on the hub's long nets, which at `SS_EOL` its x1 and x2 cells drive over the 110 ps limit after about 6 to 11 fF, and hold cells on the link inputs and the link SRAMs' inputs. runs/tile-place-2.rst lists the placement trials that did not help.
 

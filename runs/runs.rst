@@ -378,11 +378,11 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - :doc:`rhs-route-12`
    * - tile-route-15
      - dslash_tile and dslash_rhs
-     - ``make signoff`` on a fresh clone of 0bbb215 (brought to 73e83e9), the top on the partition of rhs-route-10; partition SIGNOFF PASS with ``--record``, top SIGNOFF FAIL (electrical, clocks, record)
-     - ``-`` (top, slack passed); +17.6 (partition)
+     - ``make signoff`` on a fresh clone of 0bbb215 (brought to 73e83e9), the top on the partition of rhs-route-10; partition SIGNOFF PASS with ``--record``, top SIGNOFF FAIL (electrical, clocks, levels)
+     - +36.4 (top); +17.6 (partition)
      - 0
-     - ``-`` (top); +6.1 (partition)
+     - +6.3 (top); +6.1 (partition)
      - 0
      - 0 (router)
-     - 6,451 repair buffers at the top; 29,921 partition cells placed
+     - 2,561.5 um2 of the top's 16,904 cells (6,451 repair buffers); 29,921 partition cells placed
      - :doc:`tile-route-15`

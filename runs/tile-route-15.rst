@@ -41,6 +41,18 @@ Sign-off at the top:
             fail port_skew/func/SS_EOL/core_clk: 0.051661 ns (at most 0.04545), u_vector_distribution/site[2]$_SDFFE_PP0P_/CLK at 0.6064, mean 0.5547; 17 of 581 port registers over
     PASS  slack        36 of 36 items passed, 52 s
 
+The rest of the top's sign-off passed, the record check among them, since its figures lie within 2% of release 1.1's. The levels check failed because the partition's own run in ``make signoff`` failed its record check:
+
+.. code-block:: text
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail dslash_rhs: build/signoff/dslash_rhs/report.json says FAIL
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=2561.5 wire_length_um=2.5449e+05 power_mw=247.07 period_ns=0.909 setup_slack_ns=0.036391 hold_slack_ns=0.00625 ...
+    SIGNOFF FAIL dslash_tile (not signed off): 26 passed; failed: clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top places 16,904 cells (17,024 in release 1.1) and the tile draws 247.07 mW (246.30 mW), 0.77 mW more from the four partitions of rhs-route-10 at 55.81 mW each. Setup is +36.4 ps at ``SS_EOL``, hold +6.3 ps at FF and the static IR drop 1.36%.
+
 The top's repair buffers on its final database:
 
 .. code-block:: text
@@ -60,4 +72,4 @@ Diagnosis
 
 Only the partition's abstract and layout changed for the top, yet its placement, tree and routes came out differently. In release 1.1 one AXI4-Lite net ran below ``u_rhs1``, and the global-route stage's guide lift kept it on M6 (the README's weaknesses). Here the ECO's incremental route put seven of them there, and the slow-corner pass cannot bring a 170 um run in that strip under 110 ps. The strip should take no signal route at all: a routing blockage on M2 to M5 below the lower partitions would send those nets over the partitions on M7 or through the channels. The two port-skew misses are the useful-skew buffers ahead of the vector distribution's counters, which now land 51.7 ps after the mean, and an AXI write index register on a late branch of the control tree.
 
-Not run: ``make handoff`` and the project's scripts after sign-off ran in this clone but are not recorded, because the top failed; the partition of this run is superseded by rhs-route-12.
+After sign-off ``make signoff`` went on to the hand-off and the project's scripts. ``make four-state`` passed, and ``make scan-shift-final`` passed on every chain of both final netlists. The remaining scripts' results are not recorded here; the partition of this run is superseded by rhs-route-12, and the top is to be closed again on that partition.

@@ -72,4 +72,17 @@ Diagnosis
 
 Only the partition's abstract and layout changed for the top, yet its placement, tree and routes came out differently. In release 1.1 one AXI4-Lite net ran below ``u_rhs1``, and the global-route stage's guide lift kept it on M6 (the README's weaknesses). Here the ECO's incremental route put seven of them there, and the slow-corner pass cannot bring a 170 um run in that strip under 110 ps. The strip should take no signal route at all: a routing blockage on M2 to M5 below the lower partitions would send those nets over the partitions on M7 or through the channels. The two port-skew misses are the useful-skew buffers ahead of the vector distribution's counters, which now land 51.7 ps after the mean, and an AXI write index register on a late branch of the control tree.
 
-After sign-off ``make signoff`` went on to the hand-off and the project's scripts. ``make four-state`` passed, and ``make scan-shift-final`` passed on every chain of both final netlists. The remaining scripts' results are not recorded here; the partition of this run is superseded by rhs-route-12, and the top is to be closed again on that partition.
+After sign-off ``make signoff`` went on to the hand-off and the project's scripts, and ended ``signoff: some steps failed``, for the two sign-off runs alone. Every script passed:
+
+.. code-block:: text
+
+    four-state: PASS
+    scan-shift: dslash_rhs PASS, all 2 chains
+    clock layers: PASS dslash_rhs clock length above the leaf level on M5 and M6: 95.82% of 3579.57 um, at least 90.0%
+    clock layers: PASS dslash_tile clock length above the leaf level on M6 and M7: 91.25% of 4489.94 um, at least 90.0%
+    vt share: PASS dslash_rhs SLVT share 3.76%, at most 32%
+    vt share: PASS dslash_tile SLVT share 3.13%, at most 32%
+    flat timing: PASS dslash_tile flat setup at the slow corner, worst slack 13.4 ps
+    flat timing: PASS dslash_tile flat hold at the fast corner, worst slack 6.1 ps
+
+The hand-off was written and read back, and ``make test-handoff`` saw each broken view fail. The partition of this run is superseded by rhs-route-12, and the top is to be closed again on that partition.

@@ -67,3 +67,6 @@ The ECO's hold repair now keeps the partition's 15 ps setup margin (commit 946b9
     placed_cells=29436 logic_cells=24886
 
 Sign-off then read +10.9 ps of setup on the same reset path and +6.4 ps of hold (``g_lane[0].u_lane/partial_carry[2][5]`` to ``g_lane[1].u_lane/term_im[9]``), with the placed cells and power unchanged. The margin above the +10 ps floor is thin: the ECO's extraction and flow-mode constraints read this reset path 14 ps better than sign-off does.
+
+.. image:: pictures/rhs-route-12.png
+   :width: 45%

@@ -86,3 +86,6 @@ After sign-off ``make signoff`` went on to the hand-off and the project's script
     flat timing: PASS dslash_tile flat hold at the fast corner, worst slack 6.1 ps
 
 The hand-off was written and read back, and ``make test-handoff`` saw each broken view fail. The partition of this run is superseded by rhs-route-12, and the top is to be closed again on that partition.
+
+.. image:: pictures/tile-route-15.png
+   :width: 60%

@@ -68,5 +68,14 @@ The ECO's hold repair now keeps the partition's 15 ps setup margin (commit 946b9
 
 Sign-off then read +10.9 ps of setup on the same reset path and +6.4 ps of hold (``g_lane[0].u_lane/partial_carry[2][5]`` to ``g_lane[1].u_lane/term_im[9]``), with the placed cells and power unchanged. The margin above the +10 ps floor is thin: the ECO's extraction and flow-mode constraints read this reset path 14 ps better than sign-off does.
 
+A full ``signoff run signoff/dslash_rhs.toml --record`` on that final database, with its own ``--out``, passed every check and wrote the partition's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 627 s
+    PASS  mutants      2 of 2 items passed, 699 s
+    figures: bench_cycles_per_result=72.03 synth_cells=27809 ... cell_area_um2=4051.4 wire_length_um=2.0254e+05 power_mw=55.182 period_ns=0.909 setup_slack_ns=0.010851 hold_slack_ns=0.006439 ...
+    SIGNOFF PASS dslash_rhs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
 .. image:: pictures/rhs-route-12.png
    :width: 45%

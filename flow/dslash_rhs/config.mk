@@ -27,7 +27,7 @@ export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.62
 # Slews are repaired without margin on the placement estimate, and with 10% on the global routes and
 # 15% on the ECO's extraction, where the wires are known. The 10% margin at placement cost 426 more
-# buffers at the resize stage, 243 more after global routing (runs/rhs-place-2.rst).
+# buffers at the resize stage, 243 more after global routing (run rhs-place-2).
 export SLEW_MARGIN = 0
 # Hold is repaired to 5 ps after global routing and in the ECO, the floor that sign-off keeps. The
 # clock tree stage repairs each kind of path to that floor plus what routing moved it (see clock.tcl).

@@ -175,12 +175,12 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
 # It starts from the routed copy each time and writes eco.odb, which the final stage takes. With
 # nothing to repair, eco.odb is the routed database unchanged. A level with flow/LEVEL/eco_before.tcl
 # runs it on the routed copy first, and one with flow/LEVEL/eco_after.tcl runs that script on the
-# result with the slow corner alone.
+# result with the slow corner alone, then flow/LEVEL/eco_hold.tcl with the fast corner alone.
 .PHONY: eco-$(1)
 eco-$(1): $(BUILD)/$(1)/eco.done
 
 $(BUILD)/$(1)/eco.inputs: FORCE $(BUILD)/$(1)/route.done
-	$$(call record_inputs,$(BUILD)/$(1)/route.done flow/common/eco.tcl flow/common/eco_procs.tcl flow/common/eco_route.tcl flow/common/extract.tcl $(wildcard flow/$(1)/eco_before.tcl flow/$(1)/eco_after.tcl) $(if $(wildcard flow/$(1)/eco_after.tcl),flow/common/guides.tcl),)
+	$$(call record_inputs,$(BUILD)/$(1)/route.done flow/common/eco.tcl flow/common/eco_procs.tcl flow/common/eco_route.tcl flow/common/extract.tcl $(wildcard flow/$(1)/eco_before.tcl flow/$(1)/eco_after.tcl flow/$(1)/eco_hold.tcl) $(if $(wildcard flow/$(1)/eco_after.tcl),flow/common/guides.tcl),)
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.inputs
 	@echo "eco-$(1): started $$$$(date +%T)"
@@ -190,6 +190,8 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.inputs
 	grep -q "^eco: after" $(call logs,$(1))/5_4_eco.log
 	$(if $(wildcard flow/$(1)/eco_after.tcl),$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_after.tcl RUN_LOG_NAME_STEM=5_5_eco_slow CORNERS=slow))
 	$(if $(wildcard flow/$(1)/eco_after.tcl),grep -q "^eco at the slow corner: \(setup slack\|nothing to repair\)" $(call logs,$(1))/5_5_eco_slow.log)
+	$(if $(wildcard flow/$(1)/eco_hold.tcl),$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold CORNERS=fast))
+	$(if $(wildcard flow/$(1)/eco_hold.tcl),grep -q "^eco hold: .* cells swapped" $(call logs,$(1))/5_6_eco_hold.log)
 	cp $(call results,$(1))/5_route.odb $(BUILD)/$(1)/eco.odb
 	cp $$< $$@
 

@@ -116,16 +116,33 @@ foreach gate [get_cells -hierarchical -filter "is_clock_gate"] {
 # buffer of the tree that drives registers of its own, if that buffer is within 30 um and not yet of
 # the largest size, which the driver sizing below may still need, and wire buffers left without
 # loads are removed.
-proc ctrl_clock_is_register_clock {iterm} {
+# A register moves only to a leaf below the same clock gate as its wire buffer. Moved from a gate's
+# wire buffer to the ungated tree, u_axi_regs/write_strobe lost its gating and loaded at every
+# control edge in run tile-route-17, and sign-off's equivalence and gate-level runs failed on it.
+proc ctrl_clock_root {inst} {
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+            return NULL
+        }
+        set inst [[[$input getNet] getFirstOutput] getInst]
+    }
+    return $inst
+}
+proc ctrl_clock_is_control_register {iterm} {
     set pin [sta::find_pin [$iterm getName]]
     if {$pin eq "NULL" || $pin eq ""} {
         return 0
     }
-    return [expr {[get_property $pin is_register_clock] && ![get_property [get_cells -of_objects $pin] is_clock_gate]}]
+    if {![get_property $pin is_register_clock] || [get_property [get_cells -of_objects $pin] is_clock_gate]} {
+        return 0
+    }
+    set clocks [get_property $pin clocks]
+    return [expr {[llength $clocks] == 1 && [get_property [lindex $clocks 0] full_name] eq "ctrl_clk"}]
 }
 set leaf_drivers {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_*ctrl_clk_regs [$inst getName]] || [[$inst getMaster] getName] eq "BUFx24_ASAP7_75t_L"} {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq "BUFx24_ASAP7_75t_L"} {
         continue
     }
     set output [$inst findITerm Y]
@@ -133,8 +150,11 @@ foreach inst [$block getInsts] {
         continue
     }
     foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [ctrl_clock_is_register_clock $iterm]} {
-            lappend leaf_drivers $inst
+        if {[$iterm getIoType] eq "INPUT" && [ctrl_clock_is_control_register $iterm]} {
+            set root [ctrl_clock_root $inst]
+            if {$root ne "NULL"} {
+                lappend leaf_drivers [list $inst [$root getName]]
+            }
             break
         }
     }
@@ -148,14 +168,22 @@ foreach inst [$block getInsts] {
     if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
         continue
     }
+    set root [ctrl_clock_root $inst]
+    if {$root eq "NULL"} {
+        continue
+    }
     foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm getIoType] ne "INPUT" || ![ctrl_clock_is_register_clock $iterm]} {
+        if {[$iterm getIoType] ne "INPUT" || ![ctrl_clock_is_control_register $iterm]} {
             continue
         }
         lassign [[$iterm getInst] getLocation] register_x register_y
         set nearest NULL
         set nearest_distance [ord::microns_to_dbu 30.0]
-        foreach leaf $leaf_drivers {
+        foreach entry $leaf_drivers {
+            lassign $entry leaf leaf_root
+            if {$leaf_root ne [$root getName]} {
+                continue
+            }
             lassign [$leaf getLocation] leaf_x leaf_y
             set distance [expr {abs($leaf_x - $register_x) + abs($leaf_y - $register_y)}]
             if {$distance < $nearest_distance} {

@@ -269,6 +269,8 @@ ECO at the routed database
 
 The top then runs a pass with the slow corner alone, in which the control clock's latency is its own and every path can be repaired. It reads the sign-off constraints after its extraction, because the port budgets count from a reference register that the constraints pick by its arrival when they are read, and repairs setup on every path to 25 ps. It then looks for data nets over the slew limit with a straight run of more than 120 um. Each such net gets a driver of at least ``BUFx12f``, its guide segments below M6 that are longer than 120 um move to M6 or M7, and it is routed with the non-default rule ``LONG_DATA``, which makes M6 and M7 wires three times as wide (96 nm), a third of the resistance per um. Such a net runs where no row can take a buffer, and its wire's resistance limits the slew more than its driver does. In release 1.0's tile-route-8 two scan nets qualified, ``u_left_return/net22116`` and ``u_axi_regs/net22118``, with runs of 170.7 and 171.6 um through the 2.2 um between the south edge and ``u_rhs1``, and the pass changed 44 nets and took setup at ``SS_EOL`` from -39.2 ps to +20.8 ps. In tile-route-14 no net qualifies: the one run through that strip, ``u_axi_regs/net15198`` (170.4 um), is on M6 from the global-route stage and within the limit, and the pass only gave one driver the next drive for the two pins just over the limit, with setup at +40.2 ps before and after. The driver of any other net over the limit takes the next larger drive of its cell, since the routes of the first pass's changes can leave a few pins just over it (three in tile-route-11, up to 6.4 ps).
 
+A last pass loads the fast corner alone and reads the shift-mode constraints, in which the AXI4-Lite inputs count from ``core_clk``'s mean arrival and are taken by control registers behind the divider. OpenSTA passes no clock through a clock gate whose enable is held at 1, so the pass reads those constraints with the scan controls free, which gave sign-off's hold figures on the four worst paths of tile-route-17. Each path with less than 2 ps of hold then gets its cells swapped to RVT one at a time, from its endpoint back, which keeps every footprint and wire. In tile-route-17 it swapped four buffers on ``axi_awaddr[5]`` and ``axi_awaddr[7]`` into ``u_axi_regs/write_index`` and took hold from -0.8 to +2.5 ps; those paths had 275 ps of setup at ``SS_EOL``.
+
 Main sizes and margins
 ----------------------
 

@@ -4,7 +4,7 @@ Mataram-DSLASH is a streaming HISQ staggered Dirac operator tile for a lattice Q
 
 Release 1.1 is declared from run tile-route-14: one `make signoff` from a fresh clone with an empty build folder, which built both levels from synthesis to GDS with the ECO stage. The release commit is 367ae9d, the last commit that changes an input of a stage. In that run `signoff run` gives SIGNOFF PASS at `dslash_rhs` and `dslash_tile` on the end-of-life view, with and without the release bars (`--release`), and `signoff run --record` at both levels afterwards wrote `runs/signoff.csv` as committed; every one of the project's scripts passes: the four-state simulation, scan shift through every chain of both final netlists, the clock-layer share at both levels, the SLVT share, flat timing across the hierarchy at the slow and fast corners and the hand-off with its read-backs. Release 1.1 removed most of the top's repair buffers at their causes: the top places 17,024 cells against 23,739 in release 1.0, still above the 15,600 that it aimed at (a row in `signoff/pending`), and the hub draws 23.82 mW against 24.72 mW.
 
-The main branch is past release 1.1 and is not signed off. It mends four RTL defects that directed tests at the tile's ports found, each with a testbench run that fails on the old RTL: the run's end was taken a cycle early when the last site waited for room in the result buffer, so STATUS read DONE up to 82 cycles before the last result word in the bench and a START was taken then; a waiting AXI4-Lite response dropped its VALID across a core reset alone; core events of the last cycles before a core reset were lost; and at `LANES` = 3 the link buffer sent only 192 of every flit's 256 bits (`make bench-lanes3` runs the bench at three lanes). It also holds both levels' clock trees to the 60 ps clock transition at `SS_EOL`, which the project's own `make clock-slew` now measures (sign-off judges clock pins at TT only), and `make signoff` counts a level as signed off only on SIGNOFF PASS. The partition laid out again with these changes (run rhs-route-14) gives SIGNOFF PASS, with 51.4 ps of clock transition at `SS_EOL` (69.3 ps in rhs-route-13, before its trees were sized for it), 29,566 placed cells, 55.36 mW, +28.3 ps of setup and +6.1 ps of hold. The top is not signed off on it: its layout with these changes and with routing blocked in the strips below the lower partitions (run tile-route-16) was still being routed when this state was recorded, and its clock-tree stage put one `ctrl_clk` register 102 ps after the control registers' mean on the placement estimate, against the 90.9 ps that the port-skew check allows. The figures in the table below stay release 1.1's until the top is signed off.
+The main branch is past release 1.1 and is not signed off. It mends four RTL defects that directed tests at the tile's ports found, each with a testbench run that fails on the old RTL: the run's end was taken a cycle early when the last site waited for room in the result buffer, so STATUS read DONE up to 82 cycles before the last result word in the bench and a START was taken then; a waiting AXI4-Lite response dropped its VALID across a core reset alone; core events of the last cycles before a core reset were lost; and at `LANES` = 3 the link buffer sent only 192 of every flit's 256 bits (`make bench-lanes3` runs the bench at three lanes). It also holds both levels' clock trees to the 60 ps clock transition at `SS_EOL`, which the project's own `make clock-slew` now measures (sign-off judges clock pins at TT only), and `make signoff` counts a level as signed off only on SIGNOFF PASS. The partition laid out again with these changes (run rhs-route-14) gives SIGNOFF PASS, with 51.4 ps of clock transition at `SS_EOL` (69.3 ps in rhs-route-13, before its trees were sized for it), 29,566 placed cells, 55.36 mW, +28.3 ps of setup and +6.1 ps of hold. The top is not signed off on it. Its layout on that partition (run tile-route-17) meets setup, hold, the slew limits and the port skew of both clocks at sign-off, with 52.6 ps of clock transition at `SS_EOL`, but its clock-tree stage had hung one clock-gated control register (`u_axi_regs/write_strobe`) on the ungated control tree, and sign-off's equivalence check and one gate-level run fail on that register. The flow now moves a register only to a leaf below its own clock gate (commit a807ec7), which leaves `write_strobe` 100.6 ps after the control registers' mean on the clock-tree estimate, over the 90.9 ps of port skew allowed, so that register must be fed nearer its gate in the next layout. Flat setup across the hierarchy also misses by 11.3 ps in tile-route-17, on the vector inputs into the vector distribution's site counters. The figures in the table below stay release 1.1's until the top is signed off.
 
 ![dslash_tile after routing: the four partitions in their slots, the hub in the upper middle slot with the link SRAMs along its top edge, and the router's notch at the upper right](doc/pictures/dslash_tile_routed.png)
 
@@ -26,7 +26,7 @@ These are release 1.1's figures. Each comes from run tile-route-14 (commit 367ae
 | Static IR drop | 0.6% partition, 1.4% top | 0.24% VDD and 0.28% VSS partition; 1.27% VDD and 1.36% VSS top | signoff |
 | Max transition, data | 110 ps | 96.9 ps partition; 101.0 ps top | signoff |
 | Max transition, clock | 60 ps | 29.4 ps partition; 38.3 ps top (TT, the corner that sign-off reports) | signoff |
-| Max transition, clock, at `SS_EOL` | 60 ps | not measured in release 1.1; on the main branch partition 51.4 ps at `sram_clock_buffer_1_3/Y` (rhs-route-14; 69.3 ps in rhs-route-13, before its trees were sized for it); top not yet measured on a routed database | `make clock-slew` |
+| Max transition, clock, at `SS_EOL` | 60 ps | not measured in release 1.1; on the main branch partition 51.4 ps at `sram_clock_buffer_1_3/Y` (rhs-route-14; 69.3 ps in rhs-route-13, before its trees were sized for it); top 52.6 ps at `clkbuf_leaf_29_core_clk_regs/A` (tile-route-17, not signed off) | `make clock-slew` |
 | Port skew of `core_clk` at the top | at most 45.45 ps | 41.7 ps at `SS_EOL` | signoff |
 | Partition starting utilization | 54% | 53.47% | floorplan |
 | Partition die | 166.08 x 174.96 um, at most 29,060 um2 | 29,057 um2 | signoff goals |
@@ -53,17 +53,17 @@ Every release stays buildable from its commit: clone the repository, check out t
 
 ## Status
 
-Closed: the specification, interface and review table; the bit-exact model and its precision check; the RTL of both levels; the self-checking bench (twelve runs, coverage and mutants in CI); the end-of-life Liberty set-up; constraints for both modes at both levels; full scan at both levels; inferred clock gates; both levels to SIGNOFF PASS on their frozen outlines in one `make signoff` from a clean checkout, with the release bars (tile-route-8 for release 1.0, tile-route-14 for release 1.1); the ECO stage on each level's routed database, with the top's slow-corner pass, as a fixed stage of `make final-LEVEL`; the top's clock-layer share, flat timing across the hierarchy and the project's other scripts on the final databases; the hand-off views of both levels with their read-backs; the top's repair buffers cut from 13,240 to 6,559.
+Closed: the specification, interface and review table; the bit-exact model and its precision check; the RTL of both levels; the self-checking bench (twelve runs, coverage and mutants in CI); the end-of-life Liberty set-up; constraints for both modes at both levels; full scan at both levels; inferred clock gates; both levels to SIGNOFF PASS on their frozen outlines in one `make signoff` from a clean checkout, with the release bars (tile-route-8 for release 1.0, tile-route-14 for release 1.1); the ECO stage on each level's routed database, with the top's slow-corner pass and its hold pass in shift mode, as a fixed stage of `make final-LEVEL`; the top's clock-layer share, flat timing across the hierarchy and the project's other scripts on the final databases; the hand-off views of both levels with their read-backs; the top's repair buffers cut from 13,240 to 6,559.
 
 Open, with the row of `signoff/pending`:
 
-- The top on the present partition and flow. The partition of rhs-route-14 gives SIGNOFF PASS with its clock trees under 60 ps at `SS_EOL`, and places 29,566 cells against the 28,800 aimed at (`signoff/pending`); five runs worked at its repair buffers (rhs-route-8 to rhs-route-12), and what remains is slew repair on the lanes' own high-fanout nets, the write bus to the eight banks, the scan enable and the read bus. The top was last signed off on a partition of the main branch in tile-route-15, which failed on four AXI4-Lite slews in the strip below `u_rhs1` and on the port skew of both clocks (`signoff/pending`, keyed on those items). The floorplan now blocks routing in that strip, and the useful-skew buffers ahead of the vector distribution's counters follow the counters' own arrival (none in tile-route-16's clock-tree stage, where the counters already stood 21 to 25 ps after the registers' mean). The control tree is still open: its leaf buffers stand up to 100 um from some of their registers, between the left channel and the hub, and `repair_clock_nets` strings wire buffers along those leaf nets, which put `u_axi_regs/write_strobe` 102 ps after the control registers' mean in tile-route-16's clock-tree estimate. The flow now moves such registers to a near leaf (38 ps after the mean in a trial of that stage), and on the same net the placement estimate reads 63 to 66 ps of clock transition, over the 60 ps limit before routing. tile-route-16, built before that change, had not reached sign-off when this state was recorded, and no routed top has the change yet.
+- The top on the present partition and flow. The partition of rhs-route-14 gives SIGNOFF PASS with its clock trees under 60 ps at `SS_EOL`, and places 29,566 cells against the 28,800 aimed at (`signoff/pending`); five runs worked at its repair buffers (rhs-route-8 to rhs-route-12), and what remains is slew repair on the lanes' own high-fanout nets, the write bus to the eight banks, the scan enable and the read bus. The top's layout on it, tile-route-17, fails sign-off only on `u_axi_regs/write_strobe`, which its clock-tree stage took off its clock gate (equiv and one gatesim run). With the routing blockage below the lower partitions, the useful-skew buffers set by the counters' arrival, the control registers moved to a near leaf and the ECO's hold pass in shift mode, the slews at `SS_EOL`, the port skew of both clocks and hold all pass there, so the pending rows of tile-route-15 are removed. Two items remain for the next layout: `write_strobe`, whose gate `u_axi_regs/_544_` stands 85 um from it and whose branch reaches it through three wire buffers (100.6 ps after the control registers' mean on the estimate with commit a807ec7), and flat setup, -11.3 ps on `vec_data[105]` into `u_vector_distribution/site[15]`, where the top alone reads +3.7 ps and flat timing takes a later port reference register from the partitions, two of which came 15 ps after the top's registers.
 
 - The top's placed cells. Release 1.1 places 17,024 cells at the top against the 15,600 that it aimed at (23,739 in release 1.0). Five runs worked at the causes: the library's hold cells for hold repair and the port reference register read on the finished tree (tile-route-9, 19,620 cells); the scan chains stitched again by leaf clock net once the tree exists (tile-route-10, 18,768 after global routing); hold margins by path kind from the measured effect of routing, a fanout limit of 40 and the stock slew margin on the global routes (tile-route-11, 17,021); the AXI inputs' flow margin restored with the slow-corner ECO repairing the remaining slews (tile-route-12, 17,032); the trunk guides' end cells (tile-route-13 and the release run, 17,024). What remains is about 4,400 slew buffers on the hub's long nets, which at `SS_EOL` its x1 and x2 cells drive over the 110 ps limit after about 6 to 11 fF, and hold cells on the link inputs and the link SRAMs' inputs. runs/tile-place-2.rst lists the placement trials that did not help.
 
 RTL freeze is declared at commit d9b68a0, the last change to `rtl/`. It guards the partition's assertions until a reset has been seen, because a gate-level run starts its registers at random, and leaves the synthesized logic as it was at commit 48da82c. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it. Commits 7cd466b and 3e41078 change the top's RTL after the freeze, each for a testbench run at the tile's ports that fails without the change (the Verification page lists the runs); the partition's RTL is unchanged.
 
-Known weaknesses: ten mutants survive (three at the top, seven in the partition), each with a reason from the RTL that no test at the tile's ports can see it (the Verification page lists them), which is an argument and not a proof. Sign-off's mutants run the bench at `LANES` = 2, so the few lines of `link_prefetch` that only `LANES` = 3 uses are never mutated, and `make bench-lanes3` runs only the workload and pointsource tests at three lanes, because the other runs pin the link timing of two lanes. The verdict logic of `make signoff` was tried on fake verdict lines only, since a whole run takes hours. The bench's release and restart checks pin hub latencies (20 and 121 cycles), which the interface page states under Run and throughput. The bench measures throughput from the first result word less `RESULT_LATENCY`, so the window is a few cycles short of the interface's definition (about 0.01 cycles a result). The top's clock follow-up balances each partition against the registers' mean that the partition's abstract writes; with one delay buffer a step of about 21 ps, the partitions came out from 10.7 ps before to 19.6 ps after the top's registers in tile-route-6's estimate. The top's flow mode repairs hold with margins that stand for sign-off's modes (AXI inputs -20 ps for shift mode, core to control 110 ps and control to core 80 ps without clock latency); they are flow settings, not sign-off exceptions, and their reasons are in the constraints. An OpenSTA session of our own with `scan_en` held at 1 passes no clock through the inferred clock gates, so `make input-hold` times func mode only; release 1.0's record took its empty shift-mode result as no hold path from the AXI inputs, which tile-route-9 disproved. Margins are thin: in release 1.1 hold at FF is +5.3 ps in the partition and +6.7 ps at the top, flat hold +5.3 ps, and the top's `core_clk` port registers spread 41.7 ps against 45.45 ps. One net, `u_axi_regs/net15198`, runs 170 um below `u_rhs1`, where no row takes a buffer; it meets the slew limit only on the M6 route that the global-route stage gives it, and a later change that reroutes it with the incremental global router without that step puts it back on M2.
+Known weaknesses: ten mutants survive (three at the top, seven in the partition), each with a reason from the RTL that no test at the tile's ports can see it (the Verification page lists them), which is an argument and not a proof. Sign-off's mutants run the bench at `LANES` = 2, so the few lines of `link_prefetch` that only `LANES` = 3 uses are never mutated, and `make bench-lanes3` runs only the workload and pointsource tests at three lanes, because the other runs pin the link timing of two lanes. The verdict logic of `make signoff` was tried on fake verdict lines only, since a whole run takes hours. The bench's release and restart checks pin hub latencies (20 and 121 cycles), which the interface page states under Run and throughput. The bench measures throughput from the first result word less `RESULT_LATENCY`, so the window is a few cycles short of the interface's definition (about 0.01 cycles a result). The top's clock follow-up balances each partition against the registers' mean that the partition's abstract writes; with one delay buffer a step of about 21 ps, the partitions came out from 10.7 ps before to 19.6 ps after the top's registers in tile-route-6's estimate. The top's flow mode repairs hold with margins that stand for sign-off's modes (AXI inputs -20 ps for shift mode, core to control 110 ps and control to core 80 ps without clock latency); they are flow settings, not sign-off exceptions, and their reasons are in the constraints. An OpenSTA session of our own with `scan_en` held at 1 passes no clock through the inferred clock gates, so `make input-hold` times func mode only, and the top ECO's hold pass reads the shift constraints with the scan controls free, which matched sign-off's hold figures on the four worst paths of tile-route-17 but is not sign-off's reading; release 1.0's record took its empty shift-mode result as no hold path from the AXI inputs, which tile-route-9 disproved. Margins are thin: in release 1.1 hold at FF is +5.3 ps in the partition and +6.7 ps at the top, flat hold +5.3 ps, and the top's `core_clk` port registers spread 41.7 ps against 45.45 ps. One net, `u_axi_regs/net15198`, runs 170 um below `u_rhs1`, where no row takes a buffer; it meets the slew limit only on the M6 route that the global-route stage gives it, and a later change that reroutes it with the incremental global router without that step puts it back on M2.
 
 ## Using it
 

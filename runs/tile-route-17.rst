@@ -61,7 +61,14 @@ The top, ``signoff run signoff/dslash_tile.toml --record``:
             fail final/test=registers,core_reset_response: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: [1485]
               FAIL dslash_tile_tb: SWEEP_COUNT, address after data: register 0x10 reads 00000005, expected 00000006
 
-The rtl check fails on the same register (1 of 3,433 registers' next states differ from the RTL). Every other group passed: lock, size, structure, parasitics, design, placement, corners, crossings, grid, bench, constrained, exceptions, sdc, coverage, power, macros, lvs, ir, routing and mutants (28 of 30 and 19 of 20, survivors 3, 18 and 105). Setup at ``SS_EOL`` is +3.7 ps, and power counts each partition at the 55.36 mW of its own run. The drc check was still running when this record was written. The top places 18,003 cells (``make vt-share``), against 17,024 in release 1.1 and the 15,600 aimed at.
+The rtl check fails on the same register (1 of 3,433 registers' next states differ from the RTL). Every other group passed: lock, size, structure, parasitics, design, placement, corners, crossings, grid, bench, constrained, exceptions, sdc, coverage, power, macros, lvs, ir, routing, drc, levels, goals and mutants (28 of 30 and 19 of 20, survivors 3, 18 and 105). Setup at ``SS_EOL`` is +3.7 ps, hold +2.5 ps (shift mode at FF), and the tile draws 245.27 mW in the workload, each partition counted at the 55.36 mW of its own run. The drc check took 59 minutes. The run's verdict line:
+
+.. code-block:: text
+
+    figures: ... cell_area_um2=2652.1 wire_length_um=2.5481e+05 power_mw=245.27 period_ns=0.909 setup_slack_ns=0.00366 hold_slack_ns=0.002482 ...
+    SIGNOFF FAIL dslash_tile (not signed off): 26 passed; failed: gatesim, equiv, rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+``--record`` wrote this run's figures to ``runs/signoff.csv``. They were not committed, since the run is not signed off, and the file keeps release 1.1's top figures. The top places 18,003 cells (``make vt-share``), against 17,024 in release 1.1 and the 15,600 aimed at.
 
 All three failures are the moved ``write_strobe``: in the bench a write whose data comes before its address loses its strobe. Commit a807ec7 lets a register move only to a leaf below the same clock gate, and only for ``ctrl_clk`` registers. Its clock-tree stage on this run's placement moved four registers, all on the ungated tree, and left ``write_strobe`` behind its gate:
 

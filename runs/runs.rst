@@ -418,7 +418,7 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - :doc:`tile-route-16`
    * - tile-route-17
      - dslash_tile
-     - final views from the clock-tree stage at f9083f6 with the ECO's hold pass (5018817) run by hand, on the partition of rhs-route-14; top SIGNOFF FAIL (equiv, gatesim: ``u_axi_regs/write_strobe`` taken off its clock gate), partition SIGNOFF PASS
+     - final views from the clock-tree stage at f9083f6 with the ECO's hold pass (5018817) run by hand, on the partition of rhs-route-14; top SIGNOFF FAIL (equiv, rtl, gatesim: ``u_axi_regs/write_strobe`` taken off its clock gate), partition SIGNOFF PASS
      - +3.7 (top, func, SS_EOL)
      - 0
      - +2.5 (shift, FF)

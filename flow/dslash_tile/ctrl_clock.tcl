@@ -201,6 +201,51 @@ foreach inst [$block getInsts] {
             [$inst getName] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
     }
 }
+
+# Feed a far register from the top of its gate's tree
+# A register behind a wire buffer with no leaf of its own gate within 30 um takes the net of the
+# gate's first tree buffer, through a buffer of its own beside it. u_axi_regs/write_strobe stands
+# 85 um from its gate u_axi_regs/_544_, whose leaves are on the far side, and came 100.6 ps after the
+# control registers' mean through three wire buffers (clock-tree stage of commit a807ec7).
+set fed 0
+foreach inst [$block getInsts] {
+    if {![string match *wire* [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+        continue
+    }
+    set root [ctrl_clock_root $inst]
+    if {$root eq "NULL" || ![string match ICG* [[$root getMaster] getName]] || [$root getName] eq [$divider getName]} {
+        continue
+    }
+    set first NULL
+    foreach iterm [[[$root findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set first [$iterm getInst]
+        }
+    }
+    if {$first eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || ![ctrl_clock_is_control_register $iterm]} {
+            continue
+        }
+        set register [$iterm getInst]
+        lassign [$register getLocation] register_x register_y
+        $iterm disconnect
+        $iterm connect [[$first findITerm Y] getNet]
+        incr fed
+        estimate_parasitics -placement
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list [sta::find_pin [$iterm getName]]] \
+            -location [list [ord::dbu_to_microns $register_x] [ord::dbu_to_microns $register_y]] \
+            -buffer_name ctrl_clock_far_$fed -net_name ctrl_clock_far_$fed
+        puts [format "ctrl clock: %s fed from %s through a buffer beside it" [$register getName] [$first getName]]
+    }
+}
+
 set removed 1
 set removed_total 0
 while {$removed} {

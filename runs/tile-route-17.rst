@@ -78,7 +78,15 @@ All three failures are the moved ``write_strobe``: in the bench a write whose da
     clock spread: ctrl_clk 75 registers at a mean of 662.6 ps, earliest 638.6 ps at u_axi_regs/start_request$_SDFF_PN0_/CLK,
       latest 763.2 ps at u_axi_regs/write_strobe$_DFFE_PP_/CLK
 
-``write_strobe`` stands at (193.9, 191.2) um and its gate ``u_axi_regs/_544_`` at (203.2, 275.7) um, with the gate's other registers at 319 to 343 um. Its clock goes up to the gate's leaf buffer at (211.7, 319.1) um and back down through three wire buffers, 100.6 ps after the control registers' mean on the estimate, over the 90.9 ps of port skew allowed. The next layout needs that register fed nearer its gate.
+``write_strobe`` stands at (193.9, 191.2) um and its gate ``u_axi_regs/_544_`` at (203.2, 275.7) um, with the gate's other registers at 319 to 343 um. Its clock goes up to the gate's leaf buffer at (211.7, 319.1) um and back down through three wire buffers, 100.6 ps after the control registers' mean on the estimate, over the 90.9 ps of port skew allowed. A register behind a wire buffer with no leaf of its own gate within 30 um is now fed from the net of its gate's first tree buffer through a buffer beside it (commit d1af479). In the clock-tree stage on this run's placement:
+
+.. code-block:: text
+
+    ctrl clock: u_axi_regs/write_strobe$_DFFE_PP_ fed from clkbuf_0_u_axi_regs\/_280_ through a buffer beside it
+    clock spread: ctrl_clk 75 registers at a mean of 663.2 ps, earliest 638.6 ps at u_axi_regs/start_request$_SDFF_PN0_/CLK,
+      latest 694.8 ps at u_axi_regs/write_data[4]$_DFFE_PP_/CLK
+
+These are placement estimates, and no routed top has the change yet.
 
 Project scripts
 ---------------

@@ -4,7 +4,7 @@ Mataram-DSLASH is a streaming HISQ staggered Dirac operator tile for a lattice Q
 
 Release 1.1 is declared from run tile-route-14: one `make signoff` from a fresh clone with an empty build folder, which built both levels from synthesis to GDS with the ECO stage. The release commit is 367ae9d, the last commit that changes an input of a stage. In that run `signoff run` gives SIGNOFF PASS at `dslash_rhs` and `dslash_tile` on the end-of-life view, with and without the release bars (`--release`), and `signoff run --record` at both levels afterwards wrote `runs/signoff.csv` as committed; every one of the project's scripts passes: the four-state simulation, scan shift through every chain of both final netlists, the clock-layer share at both levels, the SLVT share, flat timing across the hierarchy at the slow and fast corners and the hand-off with its read-backs. Release 1.1 removed most of the top's repair buffers at their causes: the top places 17,024 cells against 23,739 in release 1.0, still above the 15,600 that it aimed at (a row in `signoff/pending`), and the hub draws 23.82 mW against 24.72 mW.
 
-The main branch is past release 1.1 and is not signed off. It mends four RTL defects that directed tests at the tile's ports found, each with a testbench run that fails on the old RTL: the run's end was taken a cycle early when the last site waited for room in the result buffer, so STATUS read DONE up to 82 cycles before the last result word in the bench and a START was taken then; a waiting AXI4-Lite response dropped its VALID across a core reset alone; core events of the last cycles before a core reset were lost; and at `LANES` = 3 the link buffer sent only 192 of every flit's 256 bits (`make bench-lanes3` runs the bench at three lanes). It also holds both levels' clock trees to the 60 ps clock transition at `SS_EOL`, which the project's own `make clock-slew` now measures (sign-off judges clock pins at TT only), and `make signoff` counts a level as signed off only on SIGNOFF PASS. The partition laid out again with these changes (run rhs-route-14) gives SIGNOFF PASS, with 51.4 ps of clock transition at `SS_EOL` (69.3 ps in rhs-route-13, before its trees were sized for it), 29,566 placed cells, 55.36 mW, +28.3 ps of setup and +6.1 ps of hold. The top is not signed off on it. Its layout on that partition (run tile-route-17) meets setup, hold, the slew limits and the port skew of both clocks at sign-off, with 52.6 ps of clock transition at `SS_EOL`, but its clock-tree stage had hung one clock-gated control register (`u_axi_regs/write_strobe`) on the ungated control tree, and sign-off's equivalence checks against the netlist and the RTL and one gate-level run fail on that register. The flow now moves a register only to a leaf below its own clock gate (commit a807ec7), which leaves `write_strobe` 100.6 ps after the control registers' mean on the clock-tree estimate, over the 90.9 ps of port skew allowed, so that register must be fed nearer its gate in the next layout. Flat setup across the hierarchy also misses by 11.3 ps in tile-route-17, on the vector inputs into the vector distribution's site counters. The figures in the table below stay release 1.1's until the top is signed off.
+The main branch is past release 1.1 and is not signed off. It mends four RTL defects that directed tests at the tile's ports found, each with a testbench run that fails on the old RTL: the run's end was taken a cycle early when the last site waited for room in the result buffer, so STATUS read DONE up to 82 cycles before the last result word in the bench and a START was taken then; a waiting AXI4-Lite response dropped its VALID across a core reset alone; core events of the last cycles before a core reset were lost; and at `LANES` = 3 the link buffer sent only 192 of every flit's 256 bits (`make bench-lanes3` runs the bench at three lanes). It also holds both levels' clock trees to the 60 ps clock transition at `SS_EOL`, which the project's own `make clock-slew` now measures (sign-off judges clock pins at TT only), and `make signoff` counts a level as signed off only on SIGNOFF PASS. The partition laid out again with these changes (run rhs-route-14) gives SIGNOFF PASS, with 51.4 ps of clock transition at `SS_EOL` (69.3 ps in rhs-route-13, before its trees were sized for it), 29,566 placed cells, 55.36 mW, +28.3 ps of setup and +6.1 ps of hold. The top is not signed off on it. Its layout on that partition (run tile-route-17) meets setup, hold, the slew limits and the port skew of both clocks at sign-off, with 52.6 ps of clock transition at `SS_EOL`, but its clock-tree stage had hung one clock-gated control register (`u_axi_regs/write_strobe`) on the ungated control tree, and sign-off's equivalence checks against the netlist and the RTL and one gate-level run fail on that register. The flow now moves a register only to a leaf below its own clock gate (commit a807ec7), which left `write_strobe` 100.6 ps after the control registers' mean on the clock-tree estimate, over the 90.9 ps of port skew allowed, and then feeds such a register from the top of its gate's tree through a buffer beside it (commit d1af479), which in a trial of the clock-tree stage spread the control registers from 24.6 ps before to 31.6 ps after their mean. No routed top has these two changes yet. Flat setup across the hierarchy also misses by 11.3 ps in tile-route-17, on the vector inputs into the vector distribution's site counters. The figures in the table below stay release 1.1's until the top is signed off.
 
 ![dslash_tile after routing: the four partitions in their slots, the hub in the upper middle slot with the link SRAMs along its top edge, and the router's notch at the upper right](doc/pictures/dslash_tile_routed.png)
 
@@ -57,7 +57,7 @@ Closed: the specification, interface and review table; the bit-exact model and i
 
 Open, with the row of `signoff/pending`:
 
-- The top on the present partition and flow. The partition of rhs-route-14 gives SIGNOFF PASS with its clock trees under 60 ps at `SS_EOL`, and places 29,566 cells against the 28,800 aimed at (`signoff/pending`); five runs worked at its repair buffers (rhs-route-8 to rhs-route-12), and what remains is slew repair on the lanes' own high-fanout nets, the write bus to the eight banks, the scan enable and the read bus. The top's layout on it, tile-route-17, fails sign-off only on `u_axi_regs/write_strobe`, which its clock-tree stage took off its clock gate (the checks equiv, rtl and one gatesim run). With the routing blockage below the lower partitions, the useful-skew buffers set by the counters' arrival, the control registers moved to a near leaf and the ECO's hold pass in shift mode, the slews at `SS_EOL`, the port skew of both clocks and hold all pass there, so the pending rows of tile-route-15 are removed. Two items remain for the next layout: `write_strobe`, whose gate `u_axi_regs/_544_` stands 85 um from it and whose branch reaches it through three wire buffers (100.6 ps after the control registers' mean on the estimate with commit a807ec7), and flat setup, -11.3 ps on `vec_data[105]` into `u_vector_distribution/site[15]`, where the top alone reads +3.7 ps and flat timing takes a later port reference register from the partitions, two of which came 15 ps after the top's registers.
+- The top on the present partition and flow. The partition of rhs-route-14 gives SIGNOFF PASS with its clock trees under 60 ps at `SS_EOL`, and places 29,566 cells against the 28,800 aimed at (`signoff/pending`); five runs worked at its repair buffers (rhs-route-8 to rhs-route-12), and what remains is slew repair on the lanes' own high-fanout nets, the write bus to the eight banks, the scan enable and the read bus. The top's layout on it, tile-route-17, fails sign-off only on `u_axi_regs/write_strobe`, which its clock-tree stage took off its clock gate (the checks equiv, rtl and one gatesim run). With the routing blockage below the lower partitions, the useful-skew buffers set by the counters' arrival, the control registers moved to a near leaf and the ECO's hold pass in shift mode, the slews at `SS_EOL`, the port skew of both clocks and hold all pass there, so the pending rows of tile-route-15 are removed. Two items remain for the next layout: `write_strobe`, whose gate `u_axi_regs/_544_` stands 85 um from it and whose branch reached it through three wire buffers (100.6 ps after the control registers' mean on the estimate with commit a807ec7, 31.6 ps at most for every control register once it is fed from the top of its gate's tree, in a trial of the clock-tree stage), and flat setup, -11.3 ps on `vec_data[105]` into `u_vector_distribution/site[15]`, where the top alone reads +3.7 ps and flat timing takes a later port reference register from the partitions, two of which came 15 ps after the top's registers.
 
 - The top's placed cells. Release 1.1 places 17,024 cells at the top against the 15,600 that it aimed at (23,739 in release 1.0). Five runs worked at the causes: the library's hold cells for hold repair and the port reference register read on the finished tree (tile-route-9, 19,620 cells); the scan chains stitched again by leaf clock net once the tree exists (tile-route-10, 18,768 after global routing); hold margins by path kind from the measured effect of routing, a fanout limit of 40 and the stock slew margin on the global routes (tile-route-11, 17,021); the AXI inputs' flow margin restored with the slow-corner ECO repairing the remaining slews (tile-route-12, 17,032); the trunk guides' end cells (tile-route-13 and the release run, 17,024). What remains is about 4,400 slew buffers on the hub's long nets, which at `SS_EOL` its x1 and x2 cells drive over the 110 ps limit after about 6 to 11 fF, and hold cells on the link inputs and the link SRAMs' inputs. runs/tile-place-2.rst lists the placement trials that did not help.
 

@@ -37,6 +37,7 @@ help:
 	@echo "make resize-LEVEL             slew repair and detailed placement after global placement"
 	@echo "make report-resized-LEVEL     the same report on the repaired placement"
 	@echo "make four-state               four-state run of the top after reset; test-four-state shows it failing"
+	@echo "make power-up                 the bench's power_up test from 64 random start states; test-power-up shows it failing"
 	@echo "make scan-shift               shift through every chain of both placed levels; test-scan-shift shows it failing"
 	@echo "make scan-shift-final         the same on the final netlists"
 	@echo "make cts-LEVEL, grt-LEVEL, route-LEVEL, eco-LEVEL, final-LEVEL   the stages after placement"
@@ -353,6 +354,20 @@ test-four-state:
 	  tail -n 20 $(BUILD)/four_state/bad.log; echo "test-four-state: the bad case failed for another reason"; exit 1; \
 	fi
 
+# Response valid outputs from power-up, from random start states
+.PHONY: power-up test-power-up
+power-up:
+	BUILD=$(BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/power_up/run.sh
+
+test-power-up:
+	@mkdir -p $(BUILD)/power_up
+	@if BUILD=$(BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/power_up/run.sh --bad > $(BUILD)/power_up/bad.log 2>&1 \
+	  && grep "^power-up: bad case failed in [1-9][0-9]* of [0-9]* start states, as it must$$" $(BUILD)/power_up/bad.log; then \
+	  echo "test-power-up: the bad case failed, as it must"; \
+	else \
+	  tail -n 20 $(BUILD)/power_up/bad.log; echo "test-power-up: the bad case did not fail as it must"; exit 1; \
+	fi
+
 # Scan shift through every chain
 # The placed netlists of both levels by default, the final ones with scan-shift-final.
 .PHONY: scan-shift scan-shift-final test-scan-shift
@@ -422,7 +437,7 @@ signoff:
 	    echo "signoff: $$level gave no verdict, not signed off"; status=1; \
 	  fi; \
 	done; \
-	for step in handoff test-handoff four-state scan-shift-final clock-layers clock-slew vt-share flat-timing; do \
+	for step in handoff test-handoff four-state power-up scan-shift-final clock-layers clock-slew vt-share flat-timing; do \
 	  echo "signoff: make $$step"; $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	echo "signoff: $$([ $$status = 0 ] && echo 'every level SIGNOFF PASS and every step passed' || echo 'not signed off, see above')"; \

@@ -71,7 +71,7 @@
       "+test=pointsource",
       "+test=extremes",
       "+test=two_sweeps",
-      "+test=registers,core_reset_response",
+      "+test=power_up,registers,core_reset_response",
       "+test=long"
     ],
     "timescale": "1ns/1ps"

@@ -35,8 +35,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R5
      - An unreset divider enable leaves ``ctrl_clk`` unknown. Reset open, it runs at 1.1 GHz in reset. Reset closed, both resets released together give the control registers no edge in reset.
      - serious
-     - The enable resets closed, the AXI outputs are 0 while ``ctrl_clk`` is stopped, and the control reset is held until two control edges have passed in reset.
-     - bench runs ``ctrl_reset`` and ``both_resets``, and the four-state simulation after reset
+     - The enable resets closed, the AXI ready outputs are 0 while ``ctrl_clk`` is stopped, the valid outputs are 0 while it is stopped with the control domain in reset, and the control reset is held until two control edges have passed in reset.
+     - bench runs ``ctrl_reset``, ``both_resets`` and ``power_up``, the four-state simulation after reset, and ``make power-up`` from random start states
    * - R6
      - A 16 x 16 multiply with its final add is about 19 logic levels, which misses 879 ps at the slow aged corner even in SLVT, and an all-SLVT multiplier breaks the 32% cap.
      - serious

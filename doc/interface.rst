@@ -252,7 +252,7 @@ Control reset alone.
 - The control domain stays in reset until at least two control edges have passed in reset, even if ``ctrl_clk`` is stopped by a core reset at the same time.
 - A run in progress continues with the values copied at its START. Its DONE is lost: a run that was in progress at any time during a control reset never sets DONE. Core logic takes START only from a control domain out of reset. An error event that occurs while the control domain is in reset is lost.
 
-Both resets together give both behaviors. The control domain leaves reset only after ``ctrl_clk`` has run again.
+Both resets together give both behaviors, except for ``axi_bvalid`` and ``axi_rvalid``, which a core reset alone keeps and a control reset clears. At power-up, and whenever the control reset takes effect while a core reset holds ``ctrl_clk``, both are 0 from the core edge after the one at which the control reset takes effect until a request has been answered, whichever reset is released first. That edge need not be a control edge: while the control domain is in reset, a valid output may fall between control edges, which AXI4 allows in reset. The control domain leaves reset only after ``ctrl_clk`` has run again.
 
 Core and control domains
 ------------------------

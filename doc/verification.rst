@@ -3,10 +3,11 @@ Verification
 
 The self-checking testbench drives the tile's ports from the interface description and compares every result word with the bit-exact model. Its twelve runs take about 13 s together (figure ``rtl_simulation_s`` of ``signoff run signoff/dslash_tile.toml --only bench,mutants,coverage``, run beside a partition run). Sign-off draws 50 mutants at each level and requires the runs to catch 26 of the 30 drawn over all modules and 14 of the 20 drawn in control logic. They catch 28 and 19 at the top and 28 and 15 in the partition, as ``signoff run signoff/dslash_tile.toml --only mutants`` and ``signoff run signoff/dslash_rhs.toml --only mutants`` report.
 
-Three runs take a second test after the first, because sign-off takes at most twelve runs: ``stalls,run_end``, ``core_reset,reset_events`` and ``registers,core_reset_response``. A later test of a run asserts both resets again before it starts.
+Three runs take a second test after the first, because sign-off takes at most twelve runs: ``stalls,run_end``, ``core_reset,reset_events`` and ``power_up,registers,core_reset_response``. A later test of a run asserts both resets again before it starts.
 
 - ``run_end`` holds ``res_ready`` at 0 with three sites left, until both entries of every result FIFO are full and the last site waits for room, and releases it in each of the four cycles of the issue period in turn. It reads STATUS until the run's last result word has left, and writes START between the drain of the buffered sites and the last site's results. BUSY must read 1 and DONE 0 before the last word, every START must be ignored, and RUN_CYCLES and SITES_DONE must be exact.
 - ``reset_events`` lets a core reset take effect at the edge after the run's last result word, with that edge a control edge or not, and sends a flit without a credit in each of the four cycles before a core reset, at both phases. DONE or LINK_CREDIT_ERR must read 1 after the reset.
+- ``power_up`` holds both resets low together from time zero, releases ``ctrl_rst_n`` and then ``core_rst_n`` 157 cycles later, with ``axi_bready`` and ``axi_rready`` at 1 and no request until the link is up. ``axi_bvalid`` and ``axi_rvalid`` must be 0 at every core edge from the fourth, the edge after the valid outputs are closed. The plain bench starts every register at 0 and cannot show a valid left over from power-up, so ``make power-up`` (part of ``make ci``) builds the bench from the RTL with Verilator's random start values and runs ``power_up`` from 64 start states, all of which must pass. ``make test-power-up`` runs it on a copy of the RTL without the valid outputs' power-up gate, where 3 of the 64 start states fail. Sign-off's gate-level runs take it from their own random starts and from all ones.
 - ``core_reset_response`` leaves a write response and a read response waiting across a core reset alone, with ``axi_bready`` and ``axi_rready`` at 0, and checks ``axi_bvalid``, ``axi_rvalid``, ``axi_bresp``, ``axi_rresp`` and ``axi_rdata`` at every control edge until the handshake.
 
 Sign-off's bench may not override a parameter, so ``make bench-lanes3`` (part of ``make ci``) runs the testbench at ``LANES`` = 3 on its own. It copies the RTL with ``LANES`` = 3 under ``build/``, has the model write the ``random`` and ``pointsource`` cases for three lanes, and runs ``workload`` and ``pointsource``, which must match every result word and keep one site time of 48 cycles between a right-hand side's results. The other runs depend on the link timing at ``LANES`` = 2 and are not run at three lanes.

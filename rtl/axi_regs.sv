@@ -7,6 +7,7 @@ module axi_regs
   input  logic        ctrl_reset_n,
   input  logic        port_live,
   input  logic        port_enable,
+  input  logic        response_open,
 
   // AXI4-Lite slave
   // Byte offset bits and all but byte 0 of the data select no field
@@ -71,9 +72,9 @@ module axi_regs
   // Handshake outputs
   assign axi_awready = !aw_full && !bvalid && port_enable;
   assign axi_wready = !w_full && !bvalid && port_enable;
-  assign axi_bvalid = bvalid && port_live;
+  assign axi_bvalid = bvalid && port_live && response_open;
   assign axi_arready = !rvalid && port_enable;
-  assign axi_rvalid = rvalid && port_live;
+  assign axi_rvalid = rvalid && port_live && response_open;
 
   // Capture the write address
   always_ff @(posedge ctrl_clk)

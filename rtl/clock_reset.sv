@@ -10,7 +10,8 @@ module clock_reset (
   output logic core_reset_n,
   output logic ctrl_reset_n,
   output logic ctrl_port_live,
-  output logic ctrl_port_enable
+  output logic ctrl_port_enable,
+  output logic ctrl_response_open
 );
 
   logic ctrl_sync_n;
@@ -18,8 +19,10 @@ module clock_reset (
   logic ctrl_hold;
   logic ctrl_edge_seen;
   logic port_live;
-  logic core_reset_seen;
+  logic response_open;
+  logic core_reset_seen = 1'b0;
   logic stopped_previous;
+  logic open_previous;
 
   // Reset synchronizers
   reset_sync u_core_sync (
@@ -82,19 +85,36 @@ module clock_reset (
   always_ff @(posedge ctrl_clk)
     port_live <= ctrl_sync_n && ctrl_edge_seen;
 
+  // Close the AXI valid outputs while ctrl_clk is stopped with the control domain in reset
+  // The valid registers and port_live are ctrl_clk registers, so while a core reset stops ctrl_clk
+  // they keep whatever they held, at power-up a random value. At each core edge of a core reset that
+  // is not a control edge the flag takes the control reset: with the control domain in reset it
+  // closes the valid outputs, and out of reset it leaves a waiting response valid. Every control
+  // edge opens it again, since at a control edge in reset the valid registers take their reset.
+  always_ff @(posedge core_clk)
+    if (ctrl_phase)
+      response_open <= 1'b1;
+    else if (!core_reset_n)
+      response_open <= ctrl_reset_n;
+
   // Gate the AXI handshakes
-  // The valid outputs follow the control reset only, so a response stays valid across a core reset
+  // The valid outputs are held by response_open only, so a response stays valid across a core reset
   // until its handshake. The ready outputs are also held at 0 while ctrl_clk is stopped.
-  // ctrl_stopped stays on core_clk because it must act while ctrl_clk has no edges. It changes only
-  // at core edges after which ctrl_phase is 0, so its path to the ready outputs has two core cycles.
+  // ctrl_stopped and response_open stay on core_clk because they must act while ctrl_clk has no
+  // edges. Each changes only at core edges after which ctrl_phase is 0, so its path to the AXI
+  // outputs has two core cycles.
   assign ctrl_port_live = port_live;
   assign ctrl_port_enable = port_live && !ctrl_stopped;
+  assign ctrl_response_open = response_open;
 
-  // Check the two-cycle path from ctrl_stopped to the AXI outputs
+  // Check the two-cycle paths from ctrl_stopped and response_open to the AXI outputs
   always @(posedge core_clk) begin
-    if (core_reset_seen)
+    if (core_reset_seen) begin
       assert (ctrl_stopped == stopped_previous || !ctrl_phase);
+      assert (response_open == open_previous || !ctrl_phase);
+    end
     stopped_previous <= ctrl_stopped;
+    open_previous <= response_open;
     core_reset_seen <= core_reset_seen || !core_reset_n;
   end
 

@@ -60,6 +60,7 @@ module dslash_tile
   logic                  ctrl_reset_n;
   logic                  ctrl_port_live;
   logic                  ctrl_port_enable;
+  logic                  ctrl_response_open;
 
   logic                  start_request;
   logic [7:0]            sweep_planes;
@@ -139,16 +140,17 @@ module dslash_tile
 
   // Clocks and resets
   clock_reset u_clock_reset (
-    .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
-    .ctrl_rst_n       (ctrl_rst_n),
-    .scan_mode        (scan_mode),
-    .ctrl_clk         (ctrl_clk),
-    .ctrl_phase       (ctrl_phase),
-    .core_reset_n     (core_reset_n),
-    .ctrl_reset_n     (ctrl_reset_n),
-    .ctrl_port_live   (ctrl_port_live),
-    .ctrl_port_enable (ctrl_port_enable)
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .ctrl_rst_n         (ctrl_rst_n),
+    .scan_mode          (scan_mode),
+    .ctrl_clk           (ctrl_clk),
+    .ctrl_phase         (ctrl_phase),
+    .core_reset_n       (core_reset_n),
+    .ctrl_reset_n       (ctrl_reset_n),
+    .ctrl_port_live     (ctrl_port_live),
+    .ctrl_port_enable   (ctrl_port_enable),
+    .ctrl_response_open (ctrl_response_open)
   );
 
   // Register file
@@ -157,6 +159,7 @@ module dslash_tile
     .ctrl_reset_n  (ctrl_reset_n),
     .port_live     (ctrl_port_live),
     .port_enable   (ctrl_port_enable),
+    .response_open (ctrl_response_open),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),

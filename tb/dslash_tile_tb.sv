@@ -24,6 +24,9 @@ module dslash_tile_tb;
   localparam int RUN_END_HOLD = 600;
   localparam int START_WINDOW = 40;
   localparam int RESPONSE_HOLD_EDGES = 4;
+  localparam int POWER_UP_LOW_CYCLES = 10;
+  localparam int POWER_UP_CORE_LAG = 157;
+  localparam int POWER_UP_CHECK_EDGE = 4;
 
   // Register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -135,6 +138,9 @@ module dslash_tile_tb;
     .scan_out    (scan_out)
   );
 
+  // Response readies held at 1 by the power_up test
+  logic         readies_high = 1'b0;
+
   // Random inputs before the first reset
   logic         scramble = 1'b0;
   logic [31:0]  scramble_state = 32'h9e3779b9;
@@ -189,10 +195,10 @@ module dslash_tile_tb;
   assign axi_wvalid = scramble ? scramble_axi_valid[1] : master_wvalid;
   assign axi_wdata = scramble ? scramble_axi_word : master_wdata;
   assign axi_wstrb = scramble ? scramble_axi_valid[7:4] : master_wstrb;
-  assign axi_bready = scramble ? scramble_axi_valid[2] : master_bready;
+  assign axi_bready = scramble ? scramble_axi_valid[2] : (master_bready || readies_high);
   assign axi_arvalid = scramble ? scramble_axi_valid[3] : master_arvalid;
   assign axi_araddr = scramble ? {1'b0, scramble_axi_word[12:8], 2'b00} : master_araddr;
-  assign axi_rready = scramble ? scramble_axi_valid[5] : master_rready;
+  assign axi_rready = scramble ? scramble_axi_valid[5] : (master_rready || readies_high);
 
   logic checks_on = 1'b1;
   logic exact_timing = 1'b1;
@@ -901,6 +907,57 @@ module dslash_tile_tb;
     wait_link_up();
   endtask
 
+  // power_up: the response valid outputs from power-up until the first request
+  // Both resets are low together from time zero, then ctrl_rst_n rises and core_rst_n stays low
+  // POWER_UP_CORE_LAG cycles longer. Both readies are held at 1, which AXI4 allows before any VALID,
+  // and no request is made until the link is up. Both resets act at the second edge, and the valid
+  // outputs are closed at the third, so axi_bvalid and axi_rvalid must be 0 at every edge from the
+  // fourth until the first request: a 1 would complete a response that was never asked for. The
+  // registers start at 0 in the plain bench, so this test sees a left-over valid only from a random
+  // start state, as in the gate-level runs and in make power-up.
+  task automatic test_power_up();
+    int          edges;
+    int          misses;
+    logic        watching;
+    watchdog_limit = 20000;
+    readies_high = 1'b1;
+    edges = 0;
+    misses = 0;
+    watching = 1'b1;
+    fork
+      while (watching) begin
+        @(posedge core_clk);
+        edges++;
+        if (watching && edges >= POWER_UP_CHECK_EDGE && (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)) begin
+          if (misses == 0)
+            fail($sformatf("response valid at power-up edge %0d with no request: axi_bvalid %b, axi_rvalid %b, axi_rdata %h",
+                           edges, axi_bvalid, axi_rvalid, axi_rdata));
+          misses++;
+        end
+      end
+      begin
+        repeat (POWER_UP_LOW_CYCLES) @(posedge core_clk);
+        #(0.3);
+        ctrl_rst_n = 1'b1;
+        note($sformatf("ctrl_rst_n released, core_rst_n low for %0d more cycles", POWER_UP_CORE_LAG));
+        repeat (POWER_UP_CORE_LAG) @(posedge core_clk);
+        #(0.3);
+        core_rst_n = 1'b1;
+        note("core_rst_n released");
+        wait_link_up();
+        wait_cycles(8);
+        watching = 1'b0;
+      end
+    join
+    note($sformatf("response valid outputs checked at %0d edges from power-up: %0d at 1 or unknown", edges, misses));
+    readies_high = 1'b0;
+
+    // The first requests are answered
+    expect_register(REG_ID, ID_VALUE, '1, "ID after power-up");
+    write_register(REG_SWEEP_PLANES, 8, 4'hf);
+    expect_register(REG_SWEEP_PLANES, 8, 32'hff, "SWEEP_PLANES after power-up");
+  endtask
+
   // both_resets: random start, both resets, resets around a START
   task automatic test_both_resets();
     logic [31:0] data;
@@ -1472,6 +1529,8 @@ module dslash_tile_tb;
       end else if (test == "both_resets") begin
         fail("both_resets must be the first test of a run");
       end
+      if (test == "power_up" && position != 0)
+        fail("power_up must be the first test of a run");
       case (test)
         "workload":    test_workload();
         "stalls":      test_stalls();
@@ -1486,6 +1545,7 @@ module dslash_tile_tb;
         "registers":   test_registers();
         "run_end":     test_run_end();
         "core_reset_response": test_core_reset_response();
+        "power_up":    test_power_up();
         "reset_events": test_reset_events();
         default:       fail($sformatf("no test named %s", test));
       endcase

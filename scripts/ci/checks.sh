@@ -51,6 +51,10 @@ check model_precision python3 model/check_precision.py
 check four_state make four-state
 check four_state_bad_case make test-four-state
 
+# Response valid outputs from power-up, from random start states
+check power_up make power-up THREADS="$threads"
+check power_up_bad_case make test-power-up THREADS="$threads"
+
 # Kit set-up
 check kit make kit THREADS="$threads"
 

@@ -37,6 +37,7 @@ module vector_distribution (
   logic [3:0]      completed;
   logic [3:0]      completed_next;
   logic [3:0][7:0] site;
+  logic [3:0][7:0] site_next;
   logic            plane_allowed;
   logic [3:0]      rhs_allowed;
   logic            order_stuck;
@@ -78,10 +79,13 @@ module vector_distribution (
     end
 
   // Fill counters
-  always_comb begin
-    completed_next = completed;
-    completed_next[word_rhs] = (site[word_rhs] == 8'd255);
-  end
+  // Each RHS's counter has its own incrementer, and the word's tag selects only which counter takes
+  // its sum, so the tag from the port passes one decode, not a multiplexer and an adder.
+  always_comb
+    for (int rhs = 0; rhs < 4; rhs++) begin
+      site_next[rhs] = site[rhs] + 1'b1;
+      completed_next[rhs] = (word_rhs == 2'(rhs)) ? (site[rhs] == 8'd255) : completed[rhs];
+    end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -95,7 +99,9 @@ module vector_distribution (
       completed <= '0;
       site <= '0;
     end else if (word_stored) begin
-      site[word_rhs] <= site[word_rhs] + 1'b1;
+      for (int rhs = 0; rhs < 4; rhs++)
+        if (word_rhs == 2'(rhs))
+          site[rhs] <= site_next[rhs];
       if (&completed_next) begin
         completed <= '0;
         plane <= plane + 1'b1;

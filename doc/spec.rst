@@ -163,7 +163,7 @@ Both reset synchronizers are two flip-flops on ``core_clk``, behind the wrapper 
 
 The control reset is held for two control edges by a small counter on ``core_clk`` that counts control edges in reset, so that the control registers see their reset even when a core reset has stopped ``ctrl_clk``. All registers other than the synchronizers reset synchronously, because ASAP7 scan flip-flops have no asynchronous reset.
 
-The AXI4-Lite handshake outputs are gated by two ``core_clk`` flags in ``clock_reset``, since the control registers behind them keep their values while ``ctrl_clk`` is stopped, at power-up random ones. ``ctrl_stopped`` holds the ready outputs at 0 from the core edge after the last control edge of a core reset to the first control edge after it. ``response_open`` holds ``axi_bvalid`` and ``axi_rvalid`` at 0 while ``ctrl_clk`` is stopped with the control domain in reset: at each core edge of a core reset that is not a control edge it takes the synchronized control reset, and every control edge sets it, because the valid registers take their reset there. A response waiting across a core reset alone therefore stays valid. Each flag changes only at a core edge after which ``ctrl_phase`` is 0, so the next control edge, where the master samples the outputs, is two core cycles later. The constraints give both paths two core cycles, and an assertion in ``clock_reset`` checks the condition for each flag in every bench run.
+The AXI4-Lite handshake outputs are gated by two ``core_clk`` flags in ``clock_reset``, since the control registers behind them keep their values while ``ctrl_clk`` is stopped, at power-up random ones. ``ctrl_stopped`` holds the ready outputs at 0 from the core edge after the last control edge of a core reset to the first control edge after it. ``ctrl_response_open`` holds ``axi_bvalid`` and ``axi_rvalid`` at 0 while ``ctrl_clk`` is stopped with the control domain in reset: at each core edge of a core reset that is not a control edge it takes the synchronized control reset, and every control edge sets it, because the valid registers take their reset there. A response waiting across a core reset alone therefore stays valid. Each flag changes only at a core edge after which ``ctrl_phase`` is 0, so the next control edge, where the master samples the outputs, is two core cycles later. The constraints give both paths two core cycles, and an assertion in ``clock_reset`` checks the condition for each flag in every bench run.
 
 Clock trees
 ~~~~~~~~~~~

@@ -19,7 +19,6 @@ module clock_reset (
   logic ctrl_hold;
   logic ctrl_edge_seen;
   logic port_live;
-  logic response_open;
   logic core_reset_seen = 1'b0;
   logic stopped_previous;
   logic open_previous;
@@ -93,28 +92,27 @@ module clock_reset (
   // edge opens it again, since at a control edge in reset the valid registers take their reset.
   always_ff @(posedge core_clk)
     if (ctrl_phase)
-      response_open <= 1'b1;
+      ctrl_response_open <= 1'b1;
     else if (!core_reset_n)
-      response_open <= ctrl_reset_n;
+      ctrl_response_open <= ctrl_reset_n;
 
   // Gate the AXI handshakes
-  // The valid outputs are held by response_open only, so a response stays valid across a core reset
-  // until its handshake. The ready outputs are also held at 0 while ctrl_clk is stopped.
-  // ctrl_stopped and response_open stay on core_clk because they must act while ctrl_clk has no
+  // The valid outputs are held by ctrl_response_open only, so a response stays valid across a core
+  // reset until its handshake. The ready outputs are also held at 0 while ctrl_clk is stopped.
+  // ctrl_stopped and ctrl_response_open stay on core_clk because they must act while ctrl_clk has no
   // edges. Each changes only at core edges after which ctrl_phase is 0, so its path to the AXI
   // outputs has two core cycles.
   assign ctrl_port_live = port_live;
   assign ctrl_port_enable = port_live && !ctrl_stopped;
-  assign ctrl_response_open = response_open;
 
-  // Check the two-cycle paths from ctrl_stopped and response_open to the AXI outputs
+  // Check the two-cycle paths from ctrl_stopped and ctrl_response_open to the AXI outputs
   always @(posedge core_clk) begin
     if (core_reset_seen) begin
       assert (ctrl_stopped == stopped_previous || !ctrl_phase);
-      assert (response_open == open_previous || !ctrl_phase);
+      assert (ctrl_response_open == open_previous || !ctrl_phase);
     end
     stopped_previous <= ctrl_stopped;
-    open_previous <= response_open;
+    open_previous <= ctrl_response_open;
     core_reset_seen <= core_reset_seen || !core_reset_n;
   end
 

@@ -177,7 +177,7 @@ if {$sdc_mode eq "flow"} {
 }
 
 # Stopped control clock
-# ctrl_stopped and response_open change only at a core edge after which ctrl_phase is 0, so the next
+# ctrl_stopped and ctrl_response_open change only at a core edge after which ctrl_phase is 0, so the next
 # control edge, where the master samples the AXI ready and valid outputs that they gate, is at least
 # two core cycles later. Assertions in clock_reset check this for both registers in every bench run.
 if {$sdc_mode ne "shift"} {
@@ -185,7 +185,7 @@ if {$sdc_mode ne "shift"} {
     set ready_outputs [get_ports {axi_awready axi_wready axi_arready}]
     set_multicycle_path -setup -start 2 -from $stopped_gate -to $ready_outputs
     set_multicycle_path -hold -start 1 -from $stopped_gate -to $ready_outputs
-    set open_gate [get_cells u_clock_reset/response_open*]
+    set open_gate [get_cells u_clock_reset/ctrl_response_open*]
     set valid_outputs [get_ports {axi_bvalid axi_rvalid}]
     set_multicycle_path -setup -start 2 -from $open_gate -to $valid_outputs
     set_multicycle_path -hold -start 1 -from $open_gate -to $valid_outputs

@@ -271,4 +271,90 @@ leave_out_control_setup
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_buffer_percent 50 -verbose
 take_in_control_setup
 detailed_placement
+
+# Take nets that span a partition below its top edge round it through the hub
+# No horizontal layer crosses a partition, and the strips below the lower ones are blocked, so a net
+# whose pins all lie beside a partition, on both sides of it and lower than its top edge, can only
+# run up one channel, along the hub and down the other. Its bounding box then holds no such route,
+# and the global router, which searches near that box, did not find it: in tile-route-18 the
+# repaired scan_en net from a buffer in the channel at 347 um to one in the channel at 175 um, both
+# at 23.6 um, ended with 292 overflows below u_rhs1 after 30 extra iterations (GRT-0116). Such a net
+# gets two buffers at the hub's edge above the partition, one over the driver and one over the far
+# loads, so that each of its three pieces runs straight along a channel or the hub. The step reads
+# legalized positions, because a repair buffer stands over a partition until it is legalized.
+set detour_count 0
+set block [ord::get_db_block]
+foreach partition [get_cells -filter "ref_name == dslash_rhs" u_rhs*] {
+    set box [[$block findInst [get_full_name $partition]] getBBox]
+    set hub_y [expr {[ord::dbu_to_microns [$box yMax]] + 2.0}]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        set near {}
+        set far {}
+        set inside 1
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found || $y <= [$box yMin] || $y >= [$box yMax]} {
+                set inside 0
+                break
+            }
+            lappend pins [list $iterm $x]
+            if {[$iterm isOutputSignal]} {
+                set driver [list $iterm $x]
+            }
+        }
+        if {!$inside || $driver eq "" || [llength $pins] < 2} {
+            continue
+        }
+        set driver_left [expr {[lindex $driver 1] < [$box xMin]}]
+        set driver_right [expr {[lindex $driver 1] > [$box xMax]}]
+        if {!$driver_left && !$driver_right} {
+            continue
+        }
+        foreach pin $pins {
+            lassign $pin iterm x
+            if {$iterm eq [lindex $driver 0]} {
+                continue
+            }
+            if {($driver_left && $x > [$box xMax]) || ($driver_right && $x < [$box xMin])} {
+                lappend far $pin
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        set far_x 0
+        foreach pin $far {
+            incr far_x [lindex $pin 1]
+        }
+        set far_x [ord::dbu_to_microns [expr {$far_x / [llength $far]}]]
+        set driver_x [ord::dbu_to_microns [lindex $driver 1]]
+        set name [$net getName]
+        set far_pins [lmap pin $far {sta::find_pin [[lindex $pin 0] getName]}]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $far_pins -location [list $far_x $hub_y] \
+            -buffer_name detour_${detour_count}_far -net_name detour_${detour_count}_far
+        # insert_buffer appends a number to the names, so the far buffer is found from its loads
+        set far_buffer ""
+        foreach iterm [[[lindex $far 0 0] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set far_buffer [$iterm getInst]
+            }
+        }
+        if {$far_buffer eq "" || ![string match *detour_${detour_count}_far* [$far_buffer getName]]} {
+            utl::error FLW 86 "partition detour: no far buffer on $name"
+        }
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins [$far_buffer getName]/A] \
+            -location [list $driver_x $hub_y] -buffer_name detour_${detour_count}_near -net_name detour_${detour_count}_near
+        puts [format "partition detour: %s, %d of its loads beyond %s, by buffers at (%.1f, %.1f) and (%.1f, %.1f)" \
+            $name [llength $far] [get_full_name $partition] $driver_x $hub_y $far_x $hub_y]
+        incr detour_count
+    }
+}
+puts "partition detour: $detour_count nets taken round a partition"
+
+detailed_placement
 check_placement -verbose

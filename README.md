@@ -61,7 +61,7 @@ Open, with the row of `signoff/pending`:
 
 - The top's placed cells. Release 1.1 places 17,024 cells at the top against the 15,600 that it aimed at (23,739 in release 1.0). Five runs worked at the causes: the library's hold cells for hold repair and the port reference register read on the finished tree (tile-route-9, 19,620 cells); the scan chains stitched again by leaf clock net once the tree exists (tile-route-10, 18,768 after global routing); hold margins by path kind from the measured effect of routing, a fanout limit of 40 and the stock slew margin on the global routes (tile-route-11, 17,021); the AXI inputs' flow margin restored with the slow-corner ECO repairing the remaining slews (tile-route-12, 17,032); the trunk guides' end cells (tile-route-13 and the release run, 17,024). What remains is about 4,400 slew buffers on the hub's long nets, which at `SS_EOL` its x1 and x2 cells drive over the 110 ps limit after about 6 to 11 fF, and hold cells on the link inputs and the link SRAMs' inputs. runs/tile-place-2.rst lists the placement trials that did not help.
 
-RTL freeze is declared at commit d9b68a0, the last change to `rtl/`. It guards the partition's assertions until a reset has been seen, because a gate-level run starts its registers at random, and leaves the synthesized logic as it was at commit 48da82c. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it. Commits 7cd466b and 3e41078 change the top's RTL after the freeze, each for a testbench run at the tile's ports that fails without the change (the Verification page lists the runs); the partition's RTL is unchanged.
+RTL freeze is declared at commit d9b68a0, the last change to `rtl/`. It guards the partition's assertions until a reset has been seen, because a gate-level run starts its registers at random, and leaves the synthesized logic as it was at commit 48da82c. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it. Commits 7cd466b and 3e41078 change the top's RTL after the freeze, each for a testbench run at the tile's ports that fails without the change (the Verification page lists the runs), and so does commit 81605a6, which closes the AXI4-Lite valid outputs at power-up for the bench's `power_up` test (`make power-up`). Commit 3916cb9 rebuilds the vector distribution's fill counters with one incrementer each, for flat timing's -11.3 ps on the vector tag's paths in tile-route-17; yosys proves the new module equal to the old one register for register. The partition's RTL is unchanged.
 
 Known weaknesses: ten mutants survive (three at the top, seven in the partition), each with a reason from the RTL that no test at the tile's ports can see it (the Verification page lists them), which is an argument and not a proof. Sign-off's mutants run the bench at `LANES` = 2, so the few lines of `link_prefetch` that only `LANES` = 3 uses are never mutated, and `make bench-lanes3` runs only the workload and pointsource tests at three lanes, because the other runs pin the link timing of two lanes. The verdict logic of `make signoff` was tried on fake verdict lines only, since a whole run takes hours. The bench's release and restart checks pin hub latencies (20 and 121 cycles), which the interface page states under Run and throughput. The bench measures throughput from the first result word less `RESULT_LATENCY`, so the window is a few cycles short of the interface's definition (about 0.01 cycles a result). The top's clock follow-up balances each partition against the registers' mean that the partition's abstract writes; with one delay buffer a step of about 21 ps, the partitions came out from 10.7 ps before to 19.6 ps after the top's registers in tile-route-6's estimate. The top's flow mode repairs hold with margins that stand for sign-off's modes (AXI inputs -20 ps for shift mode, core to control 110 ps and control to core 80 ps without clock latency); they are flow settings, not sign-off exceptions, and their reasons are in the constraints. An OpenSTA session of our own with `scan_en` held at 1 passes no clock through the inferred clock gates, so `make input-hold` times func mode only, and the top ECO's hold pass reads the shift constraints with the scan controls free, which matched sign-off's hold figures on the four worst paths of tile-route-17 but is not sign-off's reading; release 1.0's record took its empty shift-mode result as no hold path from the AXI inputs, which tile-route-9 disproved. Margins are thin: in release 1.1 hold at FF is +5.3 ps in the partition and +6.7 ps at the top, flat hold +5.3 ps, and the top's `core_clk` port registers spread 41.7 ps against 45.45 ps. One net, `u_axi_regs/net15198`, runs 170 um below `u_rhs1`, where no row takes a buffer; it meets the slew limit only on the M6 route that the global-route stage gives it, and a later change that reroutes it with the incremental global router without that step puts it back on M2.
 
@@ -73,9 +73,9 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's own checks, the four-state simulation and its failing case, builds the end-of-life Liberty, runs `signoff --only lock,design,bench,mutants,coverage` at both levels, runs the testbench at `LANES` = 3 (`make bench-lanes3`), takes the partition through global placement with the floorplan check (and the check's own failing case) and the clock-transition check's failing case, synthesizes the top and runs `signoff --early` at both levels. It ends with a line `N passed, M failed`.
+It runs the model's own checks, the four-state simulation and its failing case, the bench's power-up test from 64 random start states and its failing case (`make power-up`, `make test-power-up`), builds the end-of-life Liberty, runs `signoff --only lock,design,bench,mutants,coverage` at both levels, runs the testbench at `LANES` = 3 (`make bench-lanes3`), takes the partition through global placement with the floorplan check (and the check's own failing case) and the clock-transition check's failing case, synthesizes the top and runs `signoff --early` at both levels. It ends with a line `N passed, M failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` at both levels, writes the hand-off (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode for both levels, the sign-off timing and IR-drop reports, read-backs of the views and a manifest, in `build/handoff`; the integration notes list them) with `make test-handoff`, and then runs the project's own scripts: `make four-state`, `make scan-shift-final`, `make clock-layers`, `make clock-slew`, `make vt-share` and `make flat-timing`. It prints each level's verdict and fails unless both levels give SIGNOFF PASS and every step passes. It takes hours and runs outside CI. Stages can be run one by one (`make synth-LEVEL` to `make final-LEVEL`); `make pictures` writes the routed layout pictures; `make help` lists them.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` at both levels, writes the hand-off (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode for both levels, the sign-off timing and IR-drop reports, read-backs of the views and a manifest, in `build/handoff`; the integration notes list them) with `make test-handoff`, and then runs the project's own scripts: `make four-state`, `make power-up`, `make scan-shift-final`, `make clock-layers`, `make clock-slew`, `make vt-share` and `make flat-timing`. It prints each level's verdict and fails unless both levels give SIGNOFF PASS and every step passes. It takes hours and runs outside CI. Stages can be run one by one (`make synth-LEVEL` to `make final-LEVEL`); `make pictures` writes the routed layout pictures; `make help` lists them.
 
 ## Layout of the repository
 

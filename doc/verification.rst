@@ -62,12 +62,12 @@ A second round tried the four directed runs below against the eleven survivors o
    * - partition #93
      - ``next_site != 0`` dropped from the look-ahead condition
      - ``fill_margin`` falls only when site 255 is issued, and site 0 of the next plane waits until it is back at zero, so the term is redundant. The margin never rises above 1, because a plane is filled only while it is fewer than eight planes ahead of the output planes read, so bit 3 never marks an overflow. A partition that completes its plane last only delays site 0.
-   * - top #3
+   * - top #4
      - ``plane_read_done`` bit 0 inverted after the left return stage
      - Every partition takes each ``site_go`` in the same cycle and reads on the same schedule, so the four pulses always coincide, and the inverted bit only sets right-hand side 0's seen flag early. The pulse follows the site schedule alone, so an uneven fill of the partitions cannot separate the pulses.
    * - top #18
      - link SRAM 2 write enable stuck at 1
      - The SRAM is enabled only to read or write, so the extra write falls in a read cycle, at the row being read, whose old content the SRAM returns. The row is written again before its next read, because the tile accepts at most 256 flits that have not yet been read and a site is issued only when its 18 flits are written. A full buffer with a short round trip keeps to both bounds.
-   * - top #105
+   * - top #106
      - ``u_rhs2`` lane 1 ``acc_im`` written outside ``term_valid``
      - The extra writes fall only in cycles without a term. Renorm takes the sums in the cycle after the last term, before the first extra write takes effect, and each row's first term of the next site overwrites the row without reading it. This also holds after a core reset, when the row pipeline can still carry rows 1 and 2.

@@ -426,3 +426,13 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router)
      - not signed off; clock transition 52.6 ps at ``SS_EOL``; flat setup -11.3 ps
      - :doc:`tile-route-17`
+   * - tile-route-18
+     - dslash_tile
+     - final views from synthesis at dd18602 (power-up gate, fill counters, partition detour) on the partition of rhs-route-14; both levels pass every sign-off check of the design; not signed off: flat setup misses
+     - +5.1 (top, func, SS_EOL)
+     - 0
+     - +5.4 (shift, FF)
+     - 0
+     - 0 (router)
+     - 2,626 um2 of 17,833 placed cells (7,290 repair buffers); clock transition 58.7 ps at ``SS_EOL``; flat setup -11.7 ps, flat hold +1.4 ps
+     - :doc:`tile-route-18`

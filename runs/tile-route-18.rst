@@ -1,5 +1,5 @@
 Top with the power-up mend, the fill counters rebuilt and the partition detour
-=============================================================================
+==============================================================================
 
 The top was laid out from synthesis to its final views with 8 threads on the partition of rhs-route-14, whose inputs did not change. Its RTL carries the AXI4-Lite valid outputs' power-up gate (commits 81605a6 and 49ddd50) and the vector distribution's fill counters with one incrementer each (commit 3916cb9). The clock-tree stage carries a807ec7 and d1af479 for the control registers, and from commit dd18602 the step that takes nets beside a partition round it through the hub. The ECO stage runs its slow-corner pass and its hold pass in shift mode (5018817) as part of ``make final-dslash_tile``. Both levels pass sign-off on the end-of-life view. Flat setup across the hierarchy misses by 11.7 ps, so the run is not signed off as a whole (a row in ``signoff/pending``).
 

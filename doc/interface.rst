@@ -225,7 +225,7 @@ Throughput is measured from the first site issued for the first of two consecuti
 Resets
 ------
 
-Both resets are active low, asynchronous at the pins, and taken in by two-stage synchronizers on ``core_clk``. Assertion and release are both synchronized, so a reset takes effect at the second ``core_clk`` edge after the pin falls, and ends at the second edge after it rises. The core domain is *in reset* between those edges. The control domain is in reset from the first control edge after its synchronizer asserts until the second control edge after the synchronizer releases, so every AXI4-Lite output changes on a control edge. Every ready and valid output of a domain is 0 while that domain is in reset.
+Both resets are active low, asynchronous at the pins, and taken in by two-stage synchronizers on ``core_clk``. Assertion and release are both synchronized, so a reset takes effect at the second ``core_clk`` edge after the pin falls, and ends at the second edge after it rises. The core domain is *in reset* between those edges. The control domain is in reset from the first control edge after its synchronizer asserts until the second control edge after the synchronizer releases, so apart from the core-reset cases below, every AXI4-Lite output changes on a control edge. Every ready and valid output of a domain is 0 while that domain is in reset.
 
 ==================== ============================= ============================================
 Reset                Minimum low time              Clears

@@ -102,10 +102,16 @@ module result_collection (
   assign last_transfer = transfer && (&reserved_zero) && !site_go;
 
   // Results of RHS 0 sent since START
+  // The count's increment is formed from the count alone and kept as a net of its own, so that
+  // res_ready, which arrives late from the port, only selects between the count and its increment.
+  // Merged into the increment, it ran through the carry to every bit.
+  (* keep *) logic [23:0] sites_done_next;
+  assign sites_done_next = sites_done + 1'b1;
+
   always_ff @(posedge clk)
     if (!rst_n || run_start)
       sites_done <= '0;
     else if (transfer && (out_rhs == 2'd0))
-      sites_done <= sites_done + 1'b1;
+      sites_done <= sites_done_next;
 
 endmodule

@@ -13,13 +13,6 @@ repair_clock_nets -max_wire_length 60
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Feed the control clock divider
-source $::env(BLOCK_FLOW)/ctrl_clock.tcl
-estimate_parasitics -placement
-
-# Size the tree's drivers for the clock transition limit
-source $::env(PROJECT_ROOT)/flow/common/clock_drivers.tcl
-
 # Buffer each partition's clock pin
 # The tree reaches the partitions over long macro-tree wires, with edges of up to 174 ps at their
 # clock pins. A buffer at each pin restores the edge for the partition's own tree.
@@ -32,14 +25,9 @@ foreach partition [get_cells -filter "ref_name == dslash_rhs" u_rhs*] {
         -buffer_name ${name}_clock_buffer -net_name ${name}_clock
 }
 
-# Bring the partitions' registers level with the top's
+# Read the partitions' insertion
 # The partition's abstract gives its registers' mean clock arrival behind its clock pin at the slow
-# corner, and a partition that is early gets delay buffers ahead of its pin buffer. Without them the
-# partitions' registers were 31 to 45 ps ahead of the top's (run tile-route-2), which the flow's hold
-# margins on the stream inputs stood in for. The middle of the Liberty view's earliest and latest
-# sink, taken in run tile-route-4, lay 25 ps below the registers' mean, so the partitions ended that
-# much later than the top's registers, and flat setup read the vector tag's paths 27 ps worse than
-# the top alone.
+# corner.
 set insertion_file $::env(PARTITION_ABSTRACT)/dslash_rhs_slow.insertion
 if {![file exists $insertion_file]} {
     utl::error FLW 65 "clock: no partition insertion file $insertion_file"
@@ -70,6 +58,109 @@ proc top_register_mean {} {
     return [expr {$total / max(1, $count)}]
 }
 
+# Bring the top's registers level with the latest partition
+# The clock-tree estimate times the top's tree on placement parasitics, and the routed top came out
+# 0.95 times that estimate (run tile-route-18: the top's registers 664.2 ps on the estimate and 633.7
+# routed, the partitions' pins 386.8 to 409.2 ps and 370.2 to 387.4 routed), while a partition's own
+# tree behind its pin is routed already. Levels are therefore compared on that routed forecast. The
+# partitions furthest from the root, u_rhs0 and u_rhs3, came 31 ps after the top's registers routed
+# (tile-route-18), and flat timing, which reads port budgets from a register near the mean of every
+# register, the partitions' included, then found the stream inputs 17 ps shorter than the top alone
+# (-11.7 ps flat against +5.1 ps at the top's sign-off). While the latest partition is forecast at
+# least half a stage after the top's registers, every branch of the top gets one more buffer: the
+# register tree ahead of its root buffer, and each clock gate on the core tree ahead of its clock
+# pin. The control divider is fed afterwards from the core registers' new mean, so the control
+# registers follow.
+proc routed_forecast {arrival} {
+    return [expr {0.95 * $arrival}]
+}
+proc partition_forecast {name insertion} {
+    return [expr {[routed_forecast [get_property [get_pins $name/core_clk] arrival_max_rise]] + $insertion}]
+}
+proc top_branch_pins {} {
+    set block [ord::get_db_block]
+    set pins {}
+    set root [$block findInst clkbuf_regs_0_core_clk]
+    if {$root eq "NULL"} {
+        utl::error FLW 87 "clock: no register tree root clkbuf_regs_0_core_clk"
+    }
+    lappend pins [get_pins clkbuf_regs_0_core_clk/A]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        # A gate behind another gate, the control divider among them, moves with that gate
+        set gated 0
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            set driver [[$net getFirstOutput] getInst]
+            if {[string match ICG* [[$driver getMaster] getName]]} {
+                set gated 1
+                break
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+        if {!$gated} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+    }
+    return $pins
+}
+estimate_parasitics -placement
+set top_stages 0
+while {1} {
+    set top_forecast [routed_forecast [top_register_mean]]
+    set latest ""
+    set latest_forecast 0.0
+    foreach partition [get_cells -filter "ref_name == dslash_rhs" u_rhs*] {
+        set name [get_full_name $partition]
+        set forecast [partition_forecast $name $partition_insertion]
+        if {$forecast > $latest_forecast} {
+            set latest $name
+            set latest_forecast $forecast
+        }
+    }
+    puts [format "clock: top registers forecast at %.1f ps, the latest partition %s at %.1f ps, %d top stages" \
+        $top_forecast $latest $latest_forecast $top_stages]
+    # One stage moves the top by about 16 ps on the estimate
+    if {$latest_forecast - $top_forecast < 8.0 || $top_stages >= 3} {
+        break
+    }
+    incr top_stages
+    set branches 0
+    foreach pin [top_branch_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name top_clock_delay_${top_stages}_$branches -net_name top_clock_delay_${top_stages}_$branches
+        incr branches
+    }
+    puts "clock: top stage $top_stages on $branches branches"
+    estimate_parasitics -placement
+}
+
+# Feed the control clock divider
+source $::env(BLOCK_FLOW)/ctrl_clock.tcl
+estimate_parasitics -placement
+
+# Size the tree's drivers for the clock transition limit
+source $::env(PROJECT_ROOT)/flow/common/clock_drivers.tcl
+
+# Bring the partitions' registers level with the top's
+# A partition that is early on the routed forecast gets delay buffers ahead of its pin buffer.
+# Without them the partitions' registers were 31 to 45 ps ahead of the top's (run tile-route-2),
+# which the flow's hold margins on the stream inputs stood in for. The middle of the Liberty view's earliest and latest
+# sink, taken in run tile-route-4, lay 25 ps below the registers' mean, so the partitions ended that
+# much later than the top's registers, and flat setup read the vector tag's paths 27 ps worse than
+# the top alone.
 estimate_parasitics -placement
 foreach partition [get_cells -filter "ref_name == dslash_rhs" u_rhs*] {
     set name [get_full_name $partition]
@@ -78,10 +169,10 @@ foreach partition [get_cells -filter "ref_name == dslash_rhs" u_rhs*] {
     set location [$pin_buffer getLocation]
     set added 0
     while {1} {
-        set top_mean [top_register_mean]
-        set partition_mean [expr {[get_property $pin arrival_max_rise] + $partition_insertion}]
+        set top_mean [routed_forecast [top_register_mean]]
+        set partition_mean [partition_forecast $name $partition_insertion]
         set early [expr {$top_mean - $partition_mean}]
-        puts [format "clock: %s registers at %.1f ps, the top's at %.1f ps, %d delay buffers" \
+        puts [format "clock: %s registers forecast at %.1f ps, the top's at %.1f ps, %d delay buffers" \
             $name $partition_mean $top_mean $added]
         # One delay buffer moves a partition by about 21 ps, so a partition less than half of
         # that early stays as it is.
@@ -121,16 +212,23 @@ unset_case_analysis [get_ports scan_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_mode]
 
-# Useful skew for the vector tag's counters and completed flags
+# Useful skew for the vector tag's counters and flags and for the site count
 # The vector tag's paths run from vec_data into the site and plane counters of u_vector_distribution.
 # Their budget counts from the registers' mean arrival, and the counters sat on an early branch of the
 # tree: at sign-off the reference arrived at 609.4 ps and the counters at 515.5 ps (run
 # tile-route-5, -26.0 ps on 30 endpoints), and at global route of a trial with the slow corner alone
 # at 638.1 and 543.9 ps (-55.2 ps). Buffers in series ahead of the counters' clock pins, about 18 ps
-# each at the slow corner, move them toward 10 ps after that mean, at most two. A fixed pair put the
-# counters 51.7 ps after the port registers' mean in run tile-route-15, over the port-register skew
-# limit of 45.45 ps, because on that tree they sat after the mean already. The repair below then
-# sees the paths that start at the counters and the hold from vec_data into them.
+# each at the slow corner, move them toward 25 ps after that mean, at most two, so at most 34 ps
+# after it on the estimate. A fixed pair put the counters 51.7 ps after the port registers' mean in
+# run tile-route-15, over the port-register skew limit of 45.45 ps, because on that tree they sat
+# after the mean already. The repair below then sees the paths that start at the counters and the
+# hold from vec_data into them.
+# The target was 10 ps after the mean until tile-route-18, where the worst stream-input endpoints
+# sat 8 to 16 ps after the top's registers' mean routed and took no buffer: the site count
+# u_result_collection/sites_done from res_ready (+5.1 ps at the top's sign-off) and the flag
+# u_vector_distribution/fill_open from vec_data (-6.1 ps flat), with the plane counters next. The
+# site count and fill_open take the step as well. Every path that starts at them had 257 ps or more
+# there (flat timing at SS_EOL on that run's routed databases).
 # The four completed flags take the same step. They load from vec_data, vec_valid and the site
 # counters, and in tile-eco-2 they were the flat timing's worst endpoints: clocked at 515.5 ps
 # against a reference register at 611.5 ps, -6.0 ps flat and +10.1 ps at the top's sign-off, while
@@ -138,7 +236,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # database).
 set skew_pins [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^u_vector_distribution/(site|plane|completed)\\?\[} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    if {![regexp {^(u_vector_distribution/((site|plane|completed)\\?\[|fill_open\$)|u_result_collection/sites_done\\?\[)} \
+            [$inst getName]] || ![[$inst getMaster] isSequential]} {
         continue
     }
     set clock_pin [$inst findITerm CLK]
@@ -148,7 +247,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict lappend skew_pins [[$clock_pin getNet] getName] $clock_pin
 }
 if {![dict size $skew_pins]} {
-    utl::error FLW 69 "useful skew: no site or plane counter or completed flag in u_vector_distribution"
+    utl::error FLW 69 "useful skew: no vector tag counter or flag and no site count"
 }
 set skew_count 0
 set skew_reference [top_register_mean]
@@ -168,7 +267,7 @@ dict for {net iterms} $skew_pins {
         set arrival [expr {$arrival + [get_property $pin arrival_max_rise]}]
     }
     set arrival [expr {$arrival / [llength $pins]}]
-    set stages [expr {max(0, min(2, round(($skew_reference + 10.0 - $arrival) / 18.0)))}]
+    set stages [expr {max(0, min(2, round(($skew_reference + 25.0 - $arrival) / 18.0)))}]
     for {set stage 1} {$stage <= $stages} {incr stage} {
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location $location \
             -buffer_name tag_skew_${skew_count}_$stage -net_name tag_skew_${skew_count}_$stage

@@ -44,6 +44,9 @@ export ECO_HOLD_MARGIN = 5
 # into the vector distribution's counters at +0.1 ps, and sign-off read them at -9.2 ps on the
 # extracted routes (run tile-route-4). The margin is a flow setting; the sign-off target stays 0.
 export SETUP_SLACK_MARGIN = 20
+# The control phase register is held in the hub above the control pins' channel through global
+# placement.
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place_before.tcl
 # Cells left on top of a partition are moved out of it, and the scan chains are stitched by location
 # once the cells are placed, ahead of the stage checks.
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place_after.tcl

@@ -1,5 +1,18 @@
 # dslash_tile after global placement
 
+# Release the control phase register
+# The step before global placement held it in the hub above the control pins' channel.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_clock_reset/ctrl_phase\$} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+if {$released != 1} {
+    utl::error FLW 92 "place after: $released held control phase registers, not 1"
+}
+
 # Move cells out of the partitions
 # Global placement can leave a lone cell on top of a partition, where the density of the fixed block
 # outweighs its pull only weakly. Legalization then fails, because the nearest free row is farther

@@ -56,7 +56,10 @@ proc slow_summary {stage} {
 extract before $::env(RESULTS_DIR)/5_route.odb
 read_constraints
 lassign [slow_summary before] setup_before slew_before slew_pins
-if {$setup_before >= 0 && $slew_before == 0} {
+# Setup is repaired when it is under 10 ps, not only when it misses: in tile-route-18 this pass read
+# +5.1 ps, left it, and flat timing then read -11.7 ps on the same path.
+set setup_trigger 10.0
+if {$setup_before >= $setup_trigger && $slew_before == 0} {
     puts "eco at the slow corner: nothing to repair, the database is written unchanged"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     exit
@@ -125,7 +128,7 @@ estimate_parasitics -global_routing
 read_spef $::env(OBJECTS_DIR)/eco_slow_before.spef
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-if {$setup_before < 0} {
+if {$setup_before < $setup_trigger} {
     repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
 }
 

@@ -88,6 +88,9 @@ flow_floorplan := flow/common/fastroute.tcl flow/common/procs.tcl flow/common/sc
 flow_place = flow/common/place_checks.tcl flow/common/scan.tcl $(wildcard flow/$(1)/place_*.tcl)
 sdc_files = sdc/$(1).tcl sdc/$(1)_flow.sdc
 
+# The database that the final stage takes: the useful-skew step's where the level has one
+final_source = $(if $(wildcard flow/$(1)/eco_skew.tcl),skew,eco)
+
 # Stage rules for one level
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) clean-$(1)
@@ -173,10 +176,11 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
 	cp $$< $$@
 
 # ECO on the routed database
-# It starts from the routed copy each time and writes eco.odb, which the final stage takes. With
-# nothing to repair, eco.odb is the routed database unchanged. A level with flow/LEVEL/eco_before.tcl
-# runs it on the routed copy first, and one with flow/LEVEL/eco_after.tcl runs that script on the
-# result with the slow corner alone, then flow/LEVEL/eco_hold.tcl with the fast corner alone.
+# It starts from the routed copy each time and writes eco.odb, which the useful-skew step or the
+# final stage takes. With nothing to repair, eco.odb is the routed database unchanged. A level with
+# flow/LEVEL/eco_before.tcl runs it on the routed copy first, and one with flow/LEVEL/eco_after.tcl
+# runs that script on the result with the slow corner alone, then flow/LEVEL/eco_hold.tcl with the
+# fast corner alone.
 .PHONY: eco-$(1)
 eco-$(1): $(BUILD)/$(1)/eco.done
 
@@ -196,13 +200,31 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.inputs
 	cp $(call results,$(1))/5_route.odb $(BUILD)/$(1)/eco.odb
 	cp $$< $$@
 
-# Final views from the ECO's database
-$(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/eco.done
-	$$(call record_inputs,$(BUILD)/$(1)/eco.done,)
+# Useful skew on the ECO's database
+# A level with flow/LEVEL/eco_skew.tcl runs it with the slow corner alone on the ECO's database and
+# writes skew.odb, which the final stage then takes. With nothing to move, skew.odb is the ECO's
+# database unchanged.
+.PHONY: skew-$(1)
+skew-$(1): $(BUILD)/$(1)/skew.done
+
+$(BUILD)/$(1)/skew.inputs: FORCE $(BUILD)/$(1)/eco.done
+	$$(call record_inputs,$(BUILD)/$(1)/eco.done flow/$(1)/eco_skew.tcl flow/common/eco_procs.tcl flow/common/eco_route.tcl flow/common/extract.tcl,)
+
+$(BUILD)/$(1)/skew.done: $(BUILD)/$(1)/skew.inputs
+	@echo "skew-$(1): started $$$$(date +%T)"
+	cp $(BUILD)/$(1)/eco.odb $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_skew.tcl RUN_LOG_NAME_STEM=5_7_eco_skew CORNERS=slow)
+	grep -q "^eco skew: \(setup slack\|nothing to repair\)" $(call logs,$(1))/5_7_eco_skew.log
+	cp $(call results,$(1))/5_route.odb $(BUILD)/$(1)/skew.odb
+	cp $$< $$@
+
+# Final views from the ECO's database, or from the useful-skew step's where the level has one
+$(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/$(call final_source,$(1)).done
+	$$(call record_inputs,$(BUILD)/$(1)/$(call final_source,$(1)).done,)
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.inputs
 	@echo "final-$(1): started $$$$(date +%T)"
-	cp $(BUILD)/$(1)/eco.odb $(call results,$(1))/5_route.odb
+	cp $(BUILD)/$(1)/$(call final_source,$(1)).odb $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	for suffix in odb gds v sdc def; do cp $(call results,$(1))/6_final.$$$$suffix $(BUILD)/$(1)/final.$$$$suffix; done
 	cp $$< $$@

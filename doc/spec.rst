@@ -174,7 +174,7 @@ The tree of each level is built from its ``core_clk`` pin with LVT buffers (``BU
 
 SRAM clock pins stand at the far end of the bank row, 90 um and more from any register, and the tree builder would give them a tree of their own, clocked well ahead of the registers. They are therefore taken off the clock net before the tree is built. Afterwards each SRAM gets a chain of ``BUFx6f`` buffers at most 45 um apart, fed from the net of the register tree that is as many levels above the leaf buffers as the chain is long, so that the SRAM is clocked at the registers' depth. The chains climb the banks' pin channels on M5, the only vertical layer of the partition's clock range, beside the banks' escape wires, so the partition's global router keeps M5 at an adjustment of 0.10 against 0.25 on the other layers. In rhs-route-6 the banks' chains have 3 to 7 buffers, and at the top the four link SRAMs have 1 or 2 (tile-route-6).
 
-At the top, each partition's ``core_clk`` pin is a sink of the top's tree and gets a ``BUFx12f`` buffer beside it once the tree is built. The top is balanced against the partition's registers, not its pin. The abstract writes their mean arrival behind the pin for each corner beside the Liberty views (277.4 ps at ``SS_EOL``, rhs-route-14), and a partition whose registers would be early against the top's by more than half a delay buffer's step (``BUFx4f``, about 21 ps) gets delay buffers ahead of its pin buffer.
+At the top, each partition's ``core_clk`` pin is a sink of the top's tree and gets a ``BUFx12f`` buffer beside it once the tree is built. The top is balanced against the partition's registers, not its pin. The abstract writes their mean arrival behind the pin for each corner beside the Liberty views (277.4 ps at ``SS_EOL``, rhs-route-14), The levels are compared on a forecast of the routed tree: the top's part of each arrival, which the stage times on placement parasitics, counts at 0.95 of its estimate, the ratio between tile-route-18's clock-tree estimate and its routed database, while the partition's part is routed already. While the latest partition is forecast at least 8 ps after the top's registers, every branch of the top's tree gets one more ``BUFx12f``, about 16 ps on the estimate: the register tree ahead of its root buffer and each clock gate on the core tree ahead of its clock pin, at most three. This comes before the control divider is fed, so the control registers follow. Then a partition whose registers are forecast early against the top's by more than half a delay buffer's step (``BUFx4f``, about 21 ps) gets delay buffers ahead of its pin buffer.
 
 The control clock divider is taken off the clock net before the tree is built, because the tree builder would balance it as a register and clock the control registers about 600 ps after the core registers. It is held where placement put it, in the hub, and swapped to an ``ICGx4_ASAP7_75t_L``, the same function as the wrapper's ``ICGx1`` with a strong enough output for the control tree's root. After the tree is built, copies of the divider that the tree builder made are merged back behind buffers, the control tree's last drivers move to the center of their registers when they are more than 15 um away, and the divider is fed from the core tree's net that brings the control registers level with the core registers at ``SS_EOL``.
 
@@ -222,7 +222,7 @@ The tile is an L in a box of about 3:2, cut as a grid of three columns and two r
 
 The partitions are turned so that their pin corners meet at two junctions on the hub's lower edge: ``u_rhs0`` (lower left, R180) and ``u_rhs3`` (upper left, MY) at the left junction, ``u_rhs1`` (lower middle, R180) and ``u_rhs2`` (lower right, MX) at the right one. The broadcast, ``site_go``, the fill words and ``plane_filled`` are registered once in the middle of the hub and again near each junction. The four link SRAMs stand along the top of the hub at its right end, 7 um apart with their pin edges facing the channels, because the flits enter on the notch's vertical edge.
 
-The link and vector inputs enter on the notch's vertical edge on M4 and land on the hub. The strip carries the results and credits to the notch's horizontal edge, on M5. Both rows of pins have a pitch of 0.192 um. The AXI4-Lite port enters at the mouth of the left vertical channel on the south edge, and the clock, the resets, the scan signals and ``ctrl_phase`` at the mouth of the right one, on M5 at 0.096 um. Soft blockages cover the two vertical channels and the channel between the left partitions, so that the hub's logic stays in the hub. A cell that global placement leaves on top of a partition is moved just outside its nearest edge, because legalization cannot find a row that far away.
+The link and vector inputs enter on the notch's vertical edge on M4 and land on the hub. The strip carries the results and credits to the notch's horizontal edge, on M5. Both rows of pins have a pitch of 0.192 um. The AXI4-Lite port enters at the mouth of the left vertical channel on the south edge, and the clock, the resets, the scan signals and ``ctrl_phase`` at the mouth of the right one, on M5 at 0.096 um. Soft blockages cover the two vertical channels and the channel between the left partitions, so that the hub's logic stays in the hub. A cell that global placement leaves on top of a partition is moved just outside its nearest edge, because legalization cannot find a row that far away. No route runs below a partition, so a net between the two vertical channels runs up one, along the hub and down the other. The ``ctrl_phase`` register is therefore held through global placement in the hub's first row above the right channel, near its loads in the hub and one channel's length from its output: placed freely, it joined the other control-reset registers at the foot of the left channel, beside the AXI4-Lite port, and the output path took 490 ps (first placement of tile-route-19).
 
 The outline is one polygon, and the database keeps an obstruction of its own over the notch on every layer. The final report keeps that obstruction, and the hand-off LEF cuts every obstruction to the L.
 
@@ -291,7 +291,7 @@ A channel between partitions must be at most 12 um wide. The vertical channels b
 Strap pitch
 ~~~~~~~~~~~
 
-The tile draws 389 mA in the workload at ``SS_EOL`` (245.25 mW at 0.63 V, tile-route-18), about 12.5 mA for each VDD bump and 13.0 mA for each VSS bump. A partition draws 88 mA (55.36 mW, rhs-route-14). The budgets are 1.4% of 0.63 V at the top, 8.8 mV, and 0.6% in the partition, 3.8 mV.
+The tile draws 390 mA in the workload at ``SS_EOL`` (245.59 mW at 0.63 V, tile-route-19), about 12.5 mA for each VDD bump and 13.0 mA for each VSS bump. A partition draws 88 mA (55.36 mW, rhs-route-14). The budgets are 1.4% of 0.63 V at the top, 8.8 mV, and 0.6% in the partition, 3.8 mV.
 
 The kit's extraction rules give M8 and M9 about 0.34 and 0.36 ohm a square, as resistive as M7 (0.40 ohm), and both are at most 2 um wide, so only the part of the layer that the straps cover lowers their resistance. With a 2 um strap of each rail every 6.25 um, each rail sees about 1.1 ohm a square. The bumps of one rail stand one per 5,000 um2. A sheet of resistance R per square, fed at pads of radius a (9.0 um for a pad 16 um square) and loaded evenly out to the radius b of that area (39.9 um), drops about I R (ln(b/a) - 1/2) / 2 pi, which is 2.1 mV for 12.7 mA, a quarter of the top's budget. By the same estimate a 1.6 um pair every 25 um, at about 5.4 ohm a square, would drop 11 mV, more than the whole budget.
 
@@ -310,16 +310,16 @@ Item                                             ``SS_EOL``         Run
 partition registers behind the pin, mean         277.4 ps           rhs-route-14, abstract
 partition registers, earliest and latest         230.3 and 283.0 ps rhs-route-14, Liberty view
 partition port registers, spread from the mean   14.7 ps            rhs-route-14, sign-off
-top port registers on ``core_clk``, mean         592.2 ps           tile-route-18, sign-off
-top port registers on ``core_clk``, spread       34.9 ps            tile-route-18, sign-off
-control port registers, mean                     585.8 ps           tile-route-18, sign-off
-control port registers, spread                   70.9 ps            tile-route-18, sign-off
-partitions against the top's registers           +0.2 to +22.4 ps   tile-route-18, clock tree estimate
-control registers behind the divider             218.8 ps           tile-route-18, clock tree estimate
-useful skew of the tag counters and flags        up to about 36 ps  none in tile-route-18 (5 to 14 ps late)
+top port registers on ``core_clk``, mean         630.4 ps           tile-route-19, sign-off
+top port registers on ``core_clk``, spread       40.8 ps            tile-route-19, sign-off
+control port registers, mean                     619.2 ps           tile-route-19, sign-off
+control port registers, spread                   60.9 ps            tile-route-19, sign-off
+partitions against the top's registers           +0.4 to +8.6 ps    tile-route-19, clock tree forecast
+control registers behind the divider             221.2 ps           tile-route-19, clock tree estimate
+useful skew at the stream inputs' registers      up to about 36 ps  one buffer on 6 of 16 leaves, tile-route-19
 ================================================ ================== ==================================
 
-A partition is balanced to within half a delay buffer's step, about 11 ps, when it is early, and left as it is when it is late, because the flow adds delay and removes none. In tile-route-18 ``u_rhs1`` and ``u_rhs2`` got one delay buffer each, and ``u_rhs0`` and ``u_rhs3`` lay 22 ps after the top's registers and got none. The divider and its input wire take about 45 ps, so the divider is fed from a core tree net that arrives about 45 ps plus the control tree's depth ahead of the core registers' mean. In sign-off the control registers' mean lies 6.4 ps before the core's (tile-route-18).
+The top's registers come within 8 ps of the latest partition's, and an early partition within half a delay buffer's step, about 11 ps, of the top's, on the forecast. In tile-route-19 the top got two stages, ``u_rhs1`` and ``u_rhs2`` two delay buffers each, and ``u_rhs0`` and ``u_rhs3`` none. The divider and its input wire take about 45 ps, so the divider is fed from a core tree net that arrives about 45 ps plus the control tree's depth ahead of the core registers' mean. In sign-off the control port registers' mean lies 11.2 ps before the core's (tile-route-19).
 
 Margins
 ~~~~~~~
@@ -348,4 +348,4 @@ flow hold, core to control              110 ps       minimum delay without clock
 flow hold, control to core              80 ps        minimum delay without clock latency, flow only
 ======================================= ============ ===========================================================
 
-The flow's hold figures are flow settings, not sign-off exceptions, and sign-off judges every path at 0 ps with the 10 ps uncertainty. The results are thin (tile-route-18). Setup at ``SS_EOL`` is +28.3 ps in the partition and +5.1 ps at the top, and flat setup misses by 11.7 ps, on ``res_ready`` into the result collection's site counter. Hold at FF is +6.1 ps in the partition, +5.4 ps at the top and +1.4 ps flat.
+The flow's hold figures are flow settings, not sign-off exceptions, and sign-off judges every path at 0 ps with the 10 ps uncertainty. The results are thin (tile-route-19). Setup at ``SS_EOL`` is +28.3 ps in the partition, +28.2 ps at the top and +25.7 ps flat. Hold at FF is +6.1 ps in the partition, +2.0 ps at the top and +2.0 ps flat, on the path from the control register file into the sweep sequencer.

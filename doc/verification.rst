@@ -68,6 +68,6 @@ A second round tried the four directed runs below against the eleven survivors o
    * - top #18
      - link SRAM 2 write enable stuck at 1
      - The SRAM is enabled only to read or write, so the extra write falls in a read cycle, at the row being read, whose old content the SRAM returns. The row is written again before its next read, because the tile accepts at most 256 flits that have not yet been read and a site is issued only when its 18 flits are written. A full buffer with a short round trip keeps to both bounds.
-   * - top #106
+   * - top #107
      - ``u_rhs2`` lane 1 ``acc_im`` written outside ``term_valid``
      - The extra writes fall only in cycles without a term. Renorm takes the sums in the cycle after the last term, before the first extra write takes effect, and each row's first term of the next site overwrites the row without reading it. This also holds after a core reset, when the row pipeline can still carry rows 1 and 2.

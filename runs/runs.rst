@@ -436,3 +436,13 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router)
      - 2,626 um2 of 17,833 placed cells (7,290 repair buffers); clock transition 58.7 ps at ``SS_EOL``; flat setup -11.7 ps, flat hold +1.4 ps
      - :doc:`tile-route-18`
+   * - tile-route-19
+     - dslash_tile
+     - final views from synthesis at 817b61b (levels balanced, site-count increment apart, control phase register held, setup step on the ECO's database) on the partition of rhs-route-14; setup, hold and flat timing pass; not signed off: the clock transition at TT misses on one control-tree net
+     - +28.2 (top, func, SS_EOL)
+     - 0
+     - +2.0 (func and shift, FF)
+     - 0
+     - 0 (router)
+     - 2,676 um2 of 18,324 placed cells (7,724 repair buffers); clock transition 73.4 ps at TT and 94.0 ps at ``SS_EOL``; flat setup +25.7 ps, flat hold +2.0 ps
+     - :doc:`tile-route-19`

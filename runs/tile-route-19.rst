@@ -82,7 +82,7 @@ The top, ``signoff run signoff/dslash_tile.toml --record`` at commit 817b61b, af
 
 Every other check passed: lock, placement, size, structure, design, crossings, parasitics, electrical, slack, corners, equiv, bench, constrained, grid, exceptions, gatesim, sdc, coverage, macros, power, rtl, mutants (28 of 30 and 19 of 20; survivors 4, 18 and 107, the three of tile-route-18 under new draw numbers), ir, routing, lvs, levels, goals and drc. Setup at ``SS_EOL`` is +28.2 ps, on ``vec_data[104]`` into ``u_vector_distribution/plane[2]``, and hold at FF +2.0 ps in both modes, on ``u_axi_regs/sweep_count[2]`` into ``u_sweep_sequencer/sweeps_left[2]``. The port registers of ``core_clk`` spread 40.8 ps from their mean at ``SS_EOL`` (45.45 ps allowed), at ``u_vector_distribution/fill_addr[2]``, and those of ``ctrl_clk`` 60.9 ps (90.9 ps allowed). The IR drop is 1.27% on VDD and 1.35% on VSS against 1.4%, and the tile draws 245.59 mW, each partition counted at the 55.36 mW of its own run. The synthesized top has 10,283 cells and places 18,324. ``runs/signoff.csv`` now holds this run's figures for the top.
 
-The rows ``dslash_tile:clocks:slew/func/TT`` and ``slew/shift/TT`` of ``signoff/pending`` were written after this run had started. ``signoff run --only clocks`` with its own ``--out`` was started afterwards to see the rows taken; its verdict is not part of this record.
+The rows ``dslash_tile:clocks:slew/func/TT`` and ``slew/shift/TT`` of ``signoff/pending`` were written after this run had started. ``signoff run --only clocks`` with its own ``--out`` afterwards takes them: ``OPEN  clocks  11 of 13 items passed``, and SIGNOFF PARTIAL, as for any ``--only`` run.
 
 Project scripts
 ---------------

@@ -180,7 +180,7 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
 # final stage takes. With nothing to repair, eco.odb is the routed database unchanged. A level with
 # flow/LEVEL/eco_before.tcl runs it on the routed copy first, and one with flow/LEVEL/eco_after.tcl
 # runs that script on the result with the slow corner alone, then flow/LEVEL/eco_hold.tcl with the
-# fast corner alone.
+# fast corner alone, once in each mode.
 .PHONY: eco-$(1)
 eco-$(1): $(BUILD)/$(1)/eco.done
 
@@ -195,8 +195,10 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.inputs
 	grep -q "^eco: after" $(call logs,$(1))/5_4_eco.log
 	$(if $(wildcard flow/$(1)/eco_after.tcl),$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_after.tcl RUN_LOG_NAME_STEM=5_5_eco_slow CORNERS=slow))
 	$(if $(wildcard flow/$(1)/eco_after.tcl),grep -q "^eco at the slow corner: \(setup slack\|nothing to repair\)" $(call logs,$(1))/5_5_eco_slow.log)
-	$(if $(wildcard flow/$(1)/eco_hold.tcl),$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold CORNERS=fast))
-	$(if $(wildcard flow/$(1)/eco_hold.tcl),grep -q "^eco hold: .* cells swapped" $(call logs,$(1))/5_6_eco_hold.log)
+	$(if $(wildcard flow/$(1)/eco_hold.tcl),$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold_func CORNERS=fast ECO_HOLD_MODE=func))
+	$(if $(wildcard flow/$(1)/eco_hold.tcl),grep -q "^eco hold: .* cells swapped in func mode" $(call logs,$(1))/5_6_eco_hold_func.log)
+	$(if $(wildcard flow/$(1)/eco_hold.tcl),$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold CORNERS=fast ECO_HOLD_MODE=shift))
+	$(if $(wildcard flow/$(1)/eco_hold.tcl),grep -q "^eco hold: .* cells swapped in shift mode" $(call logs,$(1))/5_6_eco_hold.log)
 	cp $(call results,$(1))/5_route.odb $(BUILD)/$(1)/eco.odb
 	cp $$< $$@
 

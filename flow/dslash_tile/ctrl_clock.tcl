@@ -276,12 +276,15 @@ puts "ctrl clock: $rehomed control registers moved to a near leaf, $removed_tota
 # after global routing, against the 60 ps clock pin limit at TT (u_axi_regs registers, commit 88155b8
 # on tile-route-5's placement). A driver more than 15 um from the centre of its registers moves to
 # that centre, and legalization after the timing repair places it.
-# Wire buffers stay where the wire repair put them, halfway along a long wire. Moved to its two
-# registers, one such buffer left 85 um of wire on a BUFx24's net, with a 66 ps edge at the slow
-# corner on the estimate (trial of the clock-tree stage at commit d979ead).
+# The wire repair's buffers, named wire and max_length, stay where it put them, halfway along a
+# long wire. Moved to its two registers, one such buffer left 85 um of wire on a BUFx24's net, with
+# a 66 ps edge at the slow corner on the estimate (trial of the clock-tree stage at commit d979ead).
+# Moved 52.6 um to its one register, u_axi_regs/max_length12826 left 75 um of wire on the net of six
+# control registers, which sign-off read at 73.4 ps at TT (run tile-route-19).
 set moved 0
 foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [string match *wire* [$inst getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match *wire* [$inst getName]] ||
+        [string match *max_length* [$inst getName]]} {
         continue
     }
     set output NULL

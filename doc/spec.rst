@@ -176,7 +176,7 @@ SRAM clock pins stand at the far end of the bank row, 90 um and more from any re
 
 At the top, each partition's ``core_clk`` pin is a sink of the top's tree and gets a ``BUFx12f`` buffer beside it once the tree is built. The top is balanced against the partition's registers, not its pin. The abstract writes their mean arrival behind the pin for each corner beside the Liberty views (277.4 ps at ``SS_EOL``, rhs-route-14), The levels are compared on a forecast of the routed tree: the top's part of each arrival, which the stage times on placement parasitics, counts at 0.95 of its estimate, the ratio between tile-route-18's clock-tree estimate and its routed database, while the partition's part is routed already. While the latest partition is forecast at least 8 ps after the top's registers, every branch of the top's tree gets one more ``BUFx12f``, about 16 ps on the estimate: the register tree ahead of its root buffer and each clock gate on the core tree ahead of its clock pin, at most three. This comes before the control divider is fed, so the control registers follow. Then a partition whose registers are forecast early against the top's by more than half a delay buffer's step (``BUFx4f``, about 21 ps) gets delay buffers ahead of its pin buffer.
 
-The control clock divider is taken off the clock net before the tree is built, because the tree builder would balance it as a register and clock the control registers about 600 ps after the core registers. It is held where placement put it, in the hub, and swapped to an ``ICGx4_ASAP7_75t_L``, the same function as the wrapper's ``ICGx1`` with a strong enough output for the control tree's root. After the tree is built, copies of the divider that the tree builder made are merged back behind buffers, the control tree's last drivers move to the center of their registers when they are more than 15 um away, and the divider is fed from the core tree's net that brings the control registers level with the core registers at ``SS_EOL``.
+The control clock divider is taken off the clock net before the tree is built, because the tree builder would balance it as a register and clock the control registers about 600 ps after the core registers. It is held where placement put it, in the hub, and swapped to an ``ICGx4_ASAP7_75t_L``, the same function as the wrapper's ``ICGx1`` with a strong enough output for the control tree's root. After the tree is built, copies of the divider that the tree builder made are merged back behind buffers, the control tree's last drivers move to the center of their registers when they are more than 15 um away (the wire repair's ``wire`` and ``max_length`` buffers, which stand halfway along a long wire, stay where they are), and the divider is fed from the core tree's net that brings the control registers level with the core registers at ``SS_EOL``.
 
 The buffers of the AXI4-Lite, reset and scan ports move beside their pins at the channel mouths once the tree is built, so that the long wires up the channels are inner nets that the slew repair can repeat. ``scan_mode``, which is held at 0 in the flow and drives the four partitions, the divider and the reset bypasses, gets a port buffer of its own first.
 
@@ -271,7 +271,9 @@ ECO at the routed database
 
 The top then runs a pass with the slow corner alone, in which the control clock's latency is its own and every path can be repaired. It reads the sign-off constraints after its extraction, because the port budgets count from a reference register that the constraints pick by its arrival when they are read, and repairs setup on every path to 25 ps. It then looks for data nets over the slew limit with a straight run of more than 120 um. Each such net gets a driver of at least ``BUFx12f``, its guide segments below M6 that are longer than 120 um move to M6 or M7, and it is routed with the non-default rule ``LONG_DATA``, which makes M6 and M7 wires three times as wide (96 nm), a third of the resistance per um. Such a net runs where no row can take a buffer, and its wire's resistance limits the slew more than its driver does. In release 1.0's tile-route-8 two scan nets qualified, ``u_left_return/net22116`` and ``u_axi_regs/net22118``, with runs of 170.7 and 171.6 um through the 2.2 um between the south edge and ``u_rhs1``, and the pass changed 44 nets and took setup at ``SS_EOL`` from -39.2 ps to +20.8 ps. In tile-route-14 no net qualifies: the one run through that strip, ``u_axi_regs/net15198`` (170.4 um), is on M6 from the global-route stage and within the limit, and the pass only gave one driver the next drive for the two pins just over the limit, with setup at +40.2 ps before and after. The driver of any other net over the limit takes the next larger drive of its cell, since the routes of the first pass's changes can leave a few pins just over it (three in tile-route-11, up to 6.4 ps).
 
-A last pass loads the fast corner alone and reads the shift-mode constraints, in which the AXI4-Lite inputs count from ``core_clk``'s mean arrival and are taken by control registers behind the divider. OpenSTA passes no clock through a clock gate whose enable is held at 1, so the pass reads those constraints with the scan controls free, which gave sign-off's hold figures on the four worst paths of tile-route-17. Each path with less than 2 ps of hold then gets its cells swapped to RVT one at a time, from its endpoint back, which keeps every footprint and wire. In tile-route-17 it swapped four buffers on ``axi_awaddr[5]`` and ``axi_awaddr[7]`` into ``u_axi_regs/write_index`` and took hold from -0.8 to +2.5 ps; those paths had 275 ps of setup at ``SS_EOL``.
+Two last passes load the fast corner alone, one with the func-mode constraints and one with the shift-mode constraints. With both corners loaded, as in the ECO's first session, the control clock gets the slow corner's latency up to its divider at the fast corner too, so hold from a control register reads better there than at sign-off: in tile-route-19 that session read +4.8 ps as the worst hold where sign-off read +2.0 ps, from ``u_axi_regs/sweep_count[2]`` into ``u_sweep_sequencer/sweeps_left[2]``. In shift mode the AXI4-Lite inputs count from ``core_clk``'s mean arrival and are taken by control registers behind the divider. OpenSTA passes no clock through a clock gate whose enable is held at 1, so the shift pass reads those constraints with the scan controls free, which gave sign-off's hold figures on the four worst paths of tile-route-17. In each pass every path with less than 6 ps of hold gets its cells swapped to RVT one at a time, from its endpoint back, which keeps every footprint and wire; the step after the ECO then repairs setup at ``SS_EOL`` wherever it is under 10 ps. In tile-route-17 the shift pass, then at a 2 ps margin, swapped four buffers on ``axi_awaddr[5]`` and ``axi_awaddr[7]`` into ``u_axi_regs/write_index`` and took hold from -0.8 to +2.5 ps; those paths had 275 ps of setup at ``SS_EOL``. On tile-route-19's ECO database the func pass swapped ``u_sweep_sequencer/_762_`` and the launching register ``u_axi_regs/sweep_count[2]`` to RVT and took hold from +2.0 to +9.7 ps (a trial outside the build).
+
+At the top a step of its own follows the ECO (``make skew-dslash_tile``) before the final views. It loads the slow corner alone and, when setup is under 10 ps, repairs setup to 10 ps with buffer removal too, which the ECO's slow-corner pass does not use, and routes the changed nets as the ECO does. A register that then still ends a path from an input port under 10 ps gets one or two ``BUFx12f`` ahead of its clock pin, while its clock stays within 25 ps after the mean of the top's core registers. It times no hold; sign-off judges hold on its database. In tile-route-19 it removed 13 buffers, added 4 and resized 7, needed no skew buffer, and took setup at ``SS_EOL`` from -3.4 to +28.2 ps.
 
 Main sizes and margins
 ----------------------

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The tile ``dslash_tile`` is an L-shaped block that you place 48 times on the chip, each time with its notch around one router. It contains four copies of the partition ``dslash_rhs`` and the hub between them, and it takes clock, resets, scan and power from you. The formats, rules and registers are in the Interface page, and the units, floorplan and derivations in the Specification. Each figure below names the run that measured it. The figures come from tile-route-19, the present layout: the partition of rhs-route-14 and the top built on it from synthesis, with the mended RTL. Release 1.1 (tile-route-14, commit 367ae9d) is the last release, and the Releases table of the README lists it.
+The tile ``dslash_tile`` is an L-shaped block that you place 48 times on the chip, each time with its notch around one router. It contains four copies of the partition ``dslash_rhs`` and the hub between them, and it takes clock, resets, scan and power from you. The formats, rules and registers are in the Interface page, and the units, floorplan and derivations in the Specification. Each figure below names the run that measured it. The figures come from tile-route-20, the present layout: the partition of rhs-route-14 and the top built on it with the mended RTL, from synthesis to placement in tile-route-19 and from the clock tree on in tile-route-20. Release 1.1 (tile-route-14, commit 367ae9d) is the last release, and the Releases table of the README lists it.
 
 The present layout is not signed off. The sign-off checks of both levels pass on it, and so do the project's own scripts on its final databases except flat timing: flat setup across the hierarchy misses by 11.7 ps at ``SS_EOL``, on ``res_ready`` into the result collection's site counter, and flat hold is +1.4 ps at FF.
 
@@ -11,20 +11,20 @@ Outline and pins
 =============================== ======================================== ============
 Item                            As built                                 Run
 =============================== ======================================== ============
-bounding box                    522.72 x 365.04 um (190,814 um2)         tile-route-19
-core                            518.4 x 360.72 um, 2.16 um margin        tile-route-19
-notch                           172.8 x 144.72 um (25,008 um2)           tile-route-19
-notch corner                    (349.92, 220.32) um                      tile-route-19
-area of the L                   165,806 um2                              tile-route-19
-partition outline               166.08 x 174.96 um (29,057 um2)          tile-route-19
-channels between partitions     10 um                                    tile-route-19
-cells placed by the top         18,324, 7,724 of them repair buffers     tile-route-19
+bounding box                    522.72 x 365.04 um (190,814 um2)         tile-route-20
+core                            518.4 x 360.72 um, 2.16 um margin        tile-route-20
+notch                           172.8 x 144.72 um (25,008 um2)           tile-route-20
+notch corner                    (349.92, 220.32) um                      tile-route-20
+area of the L                   165,806 um2                              tile-route-20
+partition outline               166.08 x 174.96 um (29,057 um2)          tile-route-20
+channels between partitions     10 um                                    tile-route-20
+cells placed by the top         18,332, 7,732 of them repair buffers     tile-route-20
 cells placed by a partition     29,566, 24,886 of them logic cells       rhs-route-14 
 =============================== ======================================== ============
 
 Coordinates are counted from the lower left corner of the box. You place the tile with the router in the notch, abutting the notch's west edge (x = 349.92 um) and south edge (y = 220.32 um). The four partitions fill the lower row and the upper left slot, and the hub fills the upper middle slot and the 43.2 um strip between the lower right partition and the notch.
 
-The link (``lnk_``) and vector (``vec_``) ports are on the notch's west edge, on M4, and the credits (``crd_``) and results (``res_``) on the notch's south edge, on M5. Both rows of pins have a pitch of 0.192 um and start 4 um from the notch's corner, in the order of the table below, which is the router's pin order. The AXI4-Lite port is on the south edge at the mouth of the left vertical channel, and ``core_clk``, both resets, ``ctrl_phase`` and the scan ports at the mouth of the right one, all on M5 at a pitch of 0.096 um. Each row of the table runs from the lowest bit to the highest, and the rows of an edge are in order along it. The table was read from tile-route-19's final database by ``make pin-table``, and it is the same as tile-route-8's, because the floorplan stage places the pins and no later run changed them.
+The link (``lnk_``) and vector (``vec_``) ports are on the notch's west edge, on M4, and the credits (``crd_``) and results (``res_``) on the notch's south edge, on M5. Both rows of pins have a pitch of 0.192 um and start 4 um from the notch's corner, in the order of the table below, which is the router's pin order. The AXI4-Lite port is on the south edge at the mouth of the left vertical channel, and ``core_clk``, both resets, ``ctrl_phase`` and the scan ports at the mouth of the right one, all on M5 at a pitch of 0.096 um. Each row of the table runs from the lowest bit to the highest, and the rows of an edge are in order along it. The table was read from tile-route-20's final database by ``make pin-table``, and it is the same as tile-route-8's, because the floorplan stage places the pins and no later run changed them.
 
 .. include:: pin_table.rst
 
@@ -35,14 +35,14 @@ Clock
 
 You supply ``core_clk`` at 1.1 GHz (909 ps), or at up to 100 MHz for scan shift. The tile makes ``ctrl_clk`` itself with a clock gate that passes every second edge, and marks those edges on ``ctrl_phase``, which is timed on ``core_clk``. Your AXI4-Lite master must use the same edges. Clock it from ``core_clk`` and act only in cycles that ``ctrl_phase`` marks, or derive its clock from ``core_clk`` with ``ctrl_phase`` as the enable.
 
-The port budgets count from the mean clock arrival at the tile's port registers, so that mean is the insertion that your clock tree must balance the router's registers against. Sign-off measured it behind the ``core_clk`` port of tile-route-19.
+The port budgets count from the mean clock arrival at the tile's port registers, so that mean is the insertion that your clock tree must balance the router's registers against. Sign-off measured it behind the ``core_clk`` port of tile-route-20.
 
 ============ ============== ============== ====================== ===================================
 Corner       core_clk mean  ctrl_clk mean  spread, core / control Liberty clock tree path, min / max
 ============ ============== ============== ====================== ===================================
-``SS_EOL``   630.4 ps       619.2 ps       40.8 / 60.9 ps         533.9 / 676.1 ps
-TT           440.4 ps       429.6 ps       29.2 / 46.2 ps         370.8 / 471.9 ps
-FF           355.9 ps       344.7 ps       24.1 / 40.4 ps         297.5 / 382.7 ps
+``SS_EOL``   631.5 ps       623.5 ps       41.5 / 61.5 ps         538.9 / 680.9 ps
+TT           441.1 ps       432.2 ps       29.7 / 46.7 ps         373.8 / 475.0 ps
+FF           356.4 ps       346.4 ps       24.5 / 40.8 ps         299.7 / 384.8 ps
 ============ ============== ============== ====================== ===================================
 
 The spread is the largest distance of a port register from its clock's mean, against a limit of 45.45 ps for ``core_clk`` and 90.9 ps for ``ctrl_clk`` (5% of each period). The last column is the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the hand-off Liberty views. If you time the tile from those views, their arcs already hold the insertion.
@@ -80,12 +80,12 @@ A budget is the time that the path outside the tile may take, counted from the m
      -
      - ``core_clk`` at the pin
 
-Every minimum input and output delay is 0 ps. The reset budget counts from the clock edge at the ``core_clk`` pin, and the path from a reset pin to its synchronizer's first stage is held within one core period, with no hold requirement. In func mode ``scan_en`` and ``scan_mode`` are held at 0 and ``scan_in`` and ``scan_out`` are not timed, so the scan budgets apply in shift mode. Inside the tile, tile-route-19 meets every budget at sign-off, with +28.2 ps on the worst path (``vec_data[104]`` to ``u_vector_distribution/plane[2]``) at ``SS_EOL``, and +25.7 ps timed flat with the partitions. The hand-off's timing reports give the worst paths of every corner and mode.
+Every minimum input and output delay is 0 ps. The reset budget counts from the clock edge at the ``core_clk`` pin, and the path from a reset pin to its synchronizer's first stage is held within one core period, with no hold requirement. In func mode ``scan_en`` and ``scan_mode`` are held at 0 and ``scan_in`` and ``scan_out`` are not timed, so the scan budgets apply in shift mode. Inside the tile, tile-route-20 meets every budget at sign-off, with +26.3 ps on the worst path (``vec_data[104]`` to ``u_vector_distribution/fill_open``) at ``SS_EOL``, and +24.2 ps timed flat with the partitions. The hand-off's timing reports give the worst paths of every corner and mode.
 
 Power and IR drop
 -----------------
 
-The tile draws 245.59 mW at ``SS_EOL`` in the sign-off workload (two output planes at full rate, 47.8 us), which is 390 mA at 0.63 V (tile-route-19). Of this, 221.4 mW is in the four partitions, at 55.36 mW each from their own workload run, and 24.2 mW in the hub, its four link SRAMs included (23.8 mW in release 1.1). The SRAM figures are estimates, because the kit gives the SRAMs no power model. Sign-off takes 2.5 mW for each of the partitions' 32 ``fakeram_256x128`` and 1.5 mW for each of the top's four ``fakeram_256x64``.
+The tile draws 245.59 mW at ``SS_EOL`` in the sign-off workload (two output planes at full rate, 47.8 us), which is 390 mA at 0.63 V (tile-route-20). Of this, 221.4 mW is in the four partitions, at 55.36 mW each from their own workload run, and 24.2 mW in the hub, its four link SRAMs included (23.8 mW in release 1.1). The SRAM figures are estimates, because the kit gives the SRAMs no power model. Sign-off takes 2.5 mW for each of the partitions' 32 ``fakeram_256x128`` and 1.5 mW for each of the top's four ``fakeram_256x64``.
 
 The static IR-drop limit is 2% of the supply on each rail. It is split between the levels, because their drops add. A partition may lose 0.6%, fed at its M6 supply pins, and the top 1.4%, fed at the bumps with each partition loaded at its pins.
 
@@ -93,14 +93,14 @@ The static IR-drop limit is 2% of the supply on each rail. It is split between t
 Level        VDD                          VSS                          Limit    Run
 ============ ============================ ============================ ======== =============
 partition    0.26% (1.63 mV)              0.29% (1.80 mV)              0.6%     rhs-route-14
-top          1.27% (7.97 mV)              1.35% (8.52 mV)              1.4%     tile-route-19
+top          1.27% (7.97 mV)              1.35% (8.52 mV)              1.4%     tile-route-20
 together     1.53%                        1.64%                        2%
 ============ ============================ ============================ ======== =============
 
 Bumps
 -----
 
-The tile is fed from VDD and VSS bumps on a 50 um grid. The bump in column i and row j, counted from 0 at the lower left corner of the box, is centered at (25 + 50i, 25 + 50j) um. It is VDD when i + j is even and VSS when it is odd. The nine grid points in the notch have no bump, which leaves 61 bumps, 31 VDD and 30 VSS, at about 12.5 mA for each VDD bump and 13.0 mA for each VSS bump in the workload above. Each bump lands on an M9 pad 16 um square. The IR drop above was taken with each rail fed at five points along each of its M9 straps under each pad, 465 points for VDD and 450 for VSS (tile-route-19).
+The tile is fed from VDD and VSS bumps on a 50 um grid. The bump in column i and row j, counted from 0 at the lower left corner of the box, is centered at (25 + 50i, 25 + 50j) um. It is VDD when i + j is even and VSS when it is odd. The nine grid points in the notch have no bump, which leaves 61 bumps, 31 VDD and 30 VSS, at about 12.5 mA for each VDD bump and 13.0 mA for each VSS bump in the workload above. Each bump lands on an M9 pad 16 um square. The IR drop above was taken with each rail fed at five points along each of its M9 straps under each pad, 465 points for VDD and 450 for VSS (tile-route-20).
 
 ========== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 y (um)     25    75    125   175   225   275   325   375   425   475
@@ -147,7 +147,7 @@ Router rules and throughput
 - Send every word of plane p, for all four right-hand sides, before any word of plane p + 1.
 - Hold ``res_ready`` low as long as you need. The tile stops starting sites and loses no result.
 
-With a vector source that sends a word per cycle when allowed, a link source at the rate rule with a 900-cycle round trip and ``res_ready`` held at 1, the tile gives one result per right-hand side every 72.03 cycles over two output planes, against the limit of 75.78 cycles (the workload run of ``signoff run`` at both levels, tile-route-19).
+With a vector source that sends a word per cycle when allowed, a link source at the rate rule with a 900-cycle round trip and ``res_ready`` held at 1, the tile gives one result per right-hand side every 72.03 cycles over two output planes, against the limit of 75.78 cycles (the workload run of ``signoff run`` at both levels, tile-route-20).
 
 Hand-off views
 --------------
@@ -189,12 +189,11 @@ Each read-back must print its PASS line. A fresh OpenROAD session reads the kit'
 Known weaknesses
 ----------------
 
-- The clock transition misses at six control registers (tile-route-19). A control-tree net, ``u_axi_regs/net12826``, has 75 um of wire to a buffer that the clock-tree stage moved to its far load, and its six registers see 73.4 ps at TT and 94.0 ps at ``SS_EOL`` against 60 ps. The mend is in the clock-tree stage and needs a new layout. Until then the control registers' clock edges there are slower than the Specification allows.
-- Margins are thin (tile-route-19). Hold at FF is +2.0 ps at the top (from the control register file into the sweep sequencer) and +6.1 ps in the partition, and across the hierarchy +2.0 ps. Setup at ``SS_EOL`` is +28.2 ps at the top and +28.3 ps in the partition. The ``core_clk`` port registers spread 40.8 ps from their mean against 45.45 ps.
-- The top's clock above the leaf level has 91.51% of its 5,228 um on M6 and M7 (tile-route-19), against the 90% that the Specification asks for. It gets there because the global-route stage widens the trunk's guides and puts their ends on the other clock layer, and the ECO narrows them again before its own route. Most of the rest is the short wires at the pins' via stacks.
-- No horizontal layer crosses a partition, and every routing layer is blocked in the 2.2 um between the south edge and the lower partitions. A net from one channel to another goes up one, along the hub and down the other; the top's clock-tree stage gives a net whose pins all lie beside a partition two buffers at the hub's edge for it (one net, of the scan enable, in tile-route-18, and none in tile-route-19).
+- Margins are thin (tile-route-20). Hold at FF is +7.0 ps at the top (from the control register file into the sweep sequencer) and +6.1 ps in the partition, and across the hierarchy +4.3 ps (from a partition's result output into the right return stage). Setup at ``SS_EOL`` is +26.3 ps at the top and +28.3 ps in the partition. The ``core_clk`` port registers spread 41.5 ps from their mean against 45.45 ps.
+- The top's clock above the leaf level has 91.46% of its 5,233 um on M6 and M7 (tile-route-20), against the 90% that the Specification asks for. It gets there because the global-route stage widens the trunk's guides and puts their ends on the other clock layer, and the ECO narrows them again before its own route. Most of the rest is the short wires at the pins' via stacks.
+- No horizontal layer crosses a partition, and every routing layer is blocked in the 2.2 um between the south edge and the lower partitions. A net from one channel to another goes up one, along the hub and down the other; the top's clock-tree stage gives a net whose pins all lie beside a partition two buffers at the hub's edge for it (one net, of the scan enable, in tile-route-18, and none in tile-route-19 and tile-route-20).
 - The SRAMs have typical-only timing views and no power model. Their paths carry a 10% derate instead of 5%, and their power and the IR drop are estimates.
-- At the top 2 of 30 mutants and 1 of 20 in control logic survive, and in the partition 2 of 30 and 5 of 20 (tile-route-19 and rhs-route-14). The Verification page gives the reason for each from the RTL, which is an argument and not a proof.
+- At the top 2 of 30 mutants and 1 of 20 in control logic survive, and in the partition 2 of 30 and 5 of 20 (tile-route-20 and rhs-route-14). The Verification page gives the reason for each from the RTL, which is an argument and not a proof.
 - The hand-off LEF's SIZE is the bounding box of the L, because LEF has no other form and the kit has no OVERLAP layer. A placer that checks overlaps by SIZE alone reports the router as overlapping the tile.
 
 Some checks were not made. The IR drop is static only, and neither dynamic drop nor current density was analyzed. The DRC deck ran on 393 of the top's 1,961 windows and 62 of the partition's 306, and the kit has no antenna rules. LVS traced the metal to the cells' pins, because the kit has no LVS deck, and extracted no device.

@@ -293,7 +293,7 @@ A channel between partitions must be at most 12 um wide. The vertical channels b
 Strap pitch
 ~~~~~~~~~~~
 
-The tile draws 390 mA in the workload at ``SS_EOL`` (245.59 mW at 0.63 V, tile-route-19), about 12.5 mA for each VDD bump and 13.0 mA for each VSS bump. A partition draws 88 mA (55.36 mW, rhs-route-14). The budgets are 1.4% of 0.63 V at the top, 8.8 mV, and 0.6% in the partition, 3.8 mV.
+The tile draws 390 mA in the workload at ``SS_EOL`` (245.59 mW at 0.63 V, tile-route-20), about 12.5 mA for each VDD bump and 13.0 mA for each VSS bump. A partition draws 88 mA (55.36 mW, rhs-route-14). The budgets are 1.4% of 0.63 V at the top, 8.8 mV, and 0.6% in the partition, 3.8 mV.
 
 The kit's extraction rules give M8 and M9 about 0.34 and 0.36 ohm a square, as resistive as M7 (0.40 ohm), and both are at most 2 um wide, so only the part of the layer that the straps cover lowers their resistance. With a 2 um strap of each rail every 6.25 um, each rail sees about 1.1 ohm a square. The bumps of one rail stand one per 5,000 um2. A sheet of resistance R per square, fed at pads of radius a (9.0 um for a pad 16 um square) and loaded evenly out to the radius b of that area (39.9 um), drops about I R (ln(b/a) - 1/2) / 2 pi, which is 2.1 mV for 12.7 mA, a quarter of the top's budget. By the same estimate a 1.6 um pair every 25 um, at about 5.4 ohm a square, would drop 11 mV, more than the whole budget.
 
@@ -312,16 +312,16 @@ Item                                             ``SS_EOL``         Run
 partition registers behind the pin, mean         277.4 ps           rhs-route-14, abstract
 partition registers, earliest and latest         230.3 and 283.0 ps rhs-route-14, Liberty view
 partition port registers, spread from the mean   14.7 ps            rhs-route-14, sign-off
-top port registers on ``core_clk``, mean         630.4 ps           tile-route-19, sign-off
-top port registers on ``core_clk``, spread       40.8 ps            tile-route-19, sign-off
-control port registers, mean                     619.2 ps           tile-route-19, sign-off
-control port registers, spread                   60.9 ps            tile-route-19, sign-off
-partitions against the top's registers           +0.4 to +8.6 ps    tile-route-19, clock tree forecast
-control registers behind the divider             221.2 ps           tile-route-19, clock tree estimate
-useful skew at the stream inputs' registers      up to about 36 ps  one buffer on 6 of 16 leaves, tile-route-19
+top port registers on ``core_clk``, mean         631.5 ps           tile-route-20, sign-off
+top port registers on ``core_clk``, spread       41.5 ps            tile-route-20, sign-off
+control port registers, mean                     623.5 ps           tile-route-20, sign-off
+control port registers, spread                   61.5 ps            tile-route-20, sign-off
+partitions against the top's registers           +0.4 to +8.6 ps    tile-route-20, clock tree forecast
+control registers behind the divider             220.2 ps           tile-route-20, clock tree estimate
+useful skew at the stream inputs' registers      up to about 36 ps  one buffer on 6 of 16 leaves, tile-route-20
 ================================================ ================== ==================================
 
-The top's registers come within 8 ps of the latest partition's, and an early partition within half a delay buffer's step, about 11 ps, of the top's, on the forecast. In tile-route-19 the top got two stages, ``u_rhs1`` and ``u_rhs2`` two delay buffers each, and ``u_rhs0`` and ``u_rhs3`` none. The divider and its input wire take about 45 ps, so the divider is fed from a core tree net that arrives about 45 ps plus the control tree's depth ahead of the core registers' mean. In sign-off the control port registers' mean lies 11.2 ps before the core's (tile-route-19).
+The top's registers come within 8 ps of the latest partition's, and an early partition within half a delay buffer's step, about 11 ps, of the top's, on the forecast. In tile-route-20, as in tile-route-19, the top got two stages, ``u_rhs1`` and ``u_rhs2`` two delay buffers each, and ``u_rhs0`` and ``u_rhs3`` none. The divider and its input wire take about 45 ps, so the divider is fed from a core tree net that arrives about 45 ps plus the control tree's depth ahead of the core registers' mean. In sign-off the control port registers' mean lies 8.0 ps before the core's (tile-route-20).
 
 Margins
 ~~~~~~~
@@ -350,4 +350,4 @@ flow hold, core to control              110 ps       minimum delay without clock
 flow hold, control to core              80 ps        minimum delay without clock latency, flow only
 ======================================= ============ ===========================================================
 
-The flow's hold figures are flow settings, not sign-off exceptions, and sign-off judges every path at 0 ps with the 10 ps uncertainty. The results are thin (tile-route-19). Setup at ``SS_EOL`` is +28.3 ps in the partition, +28.2 ps at the top and +25.7 ps flat. Hold at FF is +6.1 ps in the partition, +2.0 ps at the top and +2.0 ps flat, on the path from the control register file into the sweep sequencer.
+The flow's hold figures are flow settings, not sign-off exceptions, and sign-off judges every path at 0 ps with the 10 ps uncertainty. The results are thin (tile-route-20). Setup at ``SS_EOL`` is +28.3 ps in the partition, +26.3 ps at the top and +24.2 ps flat. Hold at FF is +6.1 ps in the partition, +7.0 ps at the top, on the path from the control register file into the sweep sequencer, and +4.3 ps flat, from a partition's result output into the right return stage.

@@ -446,3 +446,13 @@ One row for each run that decided something. Times are ideal-clock figures at ``
      - 0 (router)
      - 2,676 um2 of 18,324 placed cells (7,724 repair buffers); clock transition 73.4 ps at TT and 94.0 ps at ``SS_EOL``; flat setup +25.7 ps, flat hold +2.0 ps
      - :doc:`tile-route-19`
+   * - tile-route-20
+     - dslash_tile
+     - final views from the clock tree at e9dc4c4 (max_length buffers left in place on the control tree, hold passes at the fast corner in both modes) on tile-route-19's placement and the partition of rhs-route-14; SIGNOFF PASS at both levels; flat hold +4.3 ps, under a release's +5 ps
+     - +26.3 (top, func, SS_EOL)
+     - 0
+     - +7.0 (func and shift, FF)
+     - 0
+     - 0 (router)
+     - 2,677 um2 of 18,332 placed cells (7,732 repair buffers); clock transition 44.1 ps at TT and 51.0 ps at ``SS_EOL``; flat setup +24.2 ps, flat hold +4.3 ps
+     - :doc:`tile-route-20`

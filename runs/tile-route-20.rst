@@ -91,7 +91,7 @@ Project scripts
     scan-shift: dslash_tile PASS, all 10 chains
     pin table: PASS 643 ports in 35 rows
 
-``make handoff`` then wrote the views of both levels, read each one back, copied the sign-off reports of both levels and wrote the manifest; ``make test-handoff`` saw each of its five broken views fail. The pin table is unchanged. ``make four-state`` and ``make power-up`` passed in the CI rehearsal at commit 5e91790 (RTL and bench unchanged since).
+``make handoff`` then wrote the views of both levels, read each one back, copied the sign-off reports of both levels and wrote the manifest; ``make test-handoff`` saw each of its five broken views fail. The pin table is unchanged. ``make four-state`` and ``make power-up`` (64 start states) passed at commit a9397c4, and the CI rehearsal, ``make ci`` with an empty HOME on a fresh clone of commit 5e91790, passed 19 of 19.
 
 The top has 7,732 repair buffers (``scripts/report/repair_buffers.tcl``): 5,203 for slew, 1,985 for hold and 544 at ports, against 7,724 in tile-route-19, and places 18,332 cells. Flat setup passes at +24.2 ps, and +26.5 ps through the partition boundary. Flat hold passes at +4.3 ps, from ``u_rhs2/u_renorm/result_data[34]`` into ``u_right_return/result_data_out[138]`` across the partition boundary, under the +5 ps that a release keeps; the control clock's endpoints have +12.6 ps.
 

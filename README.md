@@ -4,7 +4,7 @@ Mataram-DSLASH is a streaming HISQ staggered Dirac operator tile for a lattice Q
 
 Release 1.1 is declared from run tile-route-14: one `make signoff` from a fresh clone with an empty build folder, which built both levels from synthesis to GDS with the ECO stage. The release commit is 367ae9d, the last commit that changes an input of a stage. In that run `signoff run` gives SIGNOFF PASS at `dslash_rhs` and `dslash_tile` on the end-of-life view, with and without the release bars (`--release`), and `signoff run --record` at both levels afterwards wrote `runs/signoff.csv` as committed; every one of the project's scripts passes: the four-state simulation, scan shift through every chain of both final netlists, the clock-layer share at both levels, the SLVT share, flat timing across the hierarchy at the slow and fast corners and the hand-off with its read-backs. Release 1.1 removed most of the top's repair buffers at their causes: the top places 17,024 cells against 23,739 in release 1.0, still above the 15,600 that it aimed at (a row in `signoff/pending`), and the hub draws 23.82 mW against 24.72 mW.
 
-The main branch is past release 1.1. Both levels give SIGNOFF PASS on it (run tile-route-20 at the top), and release 1.2, one `make signoff` from a fresh clone, is still to be made. It mends five RTL defects that directed tests at the tile's ports found, each with a testbench run that fails on the old RTL: the run's end was taken a cycle early when the last site waited for room in the result buffer, so STATUS read DONE up to 82 cycles before the last result word in the bench and a START was taken then; a waiting AXI4-Lite response dropped its VALID across a core reset alone; core events of the last cycles before a core reset were lost; at `LANES` = 3 the link buffer sent only 192 of every flit's 256 bits (`make bench-lanes3` runs the bench at three lanes); and the second mend left the response valid outputs at their power-up values while the core reset holds `ctrl_clk`, so a master with its readies at 1 could take responses that it never asked for (`make power-up` runs the bench's `power_up` test from 64 random start states). It also holds both levels' clock trees to the 60 ps clock transition at `SS_EOL`, which the project's own `make clock-slew` measures (sign-off judges clock pins at TT only), and `make signoff` counts a level as signed off only on SIGNOFF PASS. Both levels are laid out with all of these changes: the partition in run rhs-route-14 and the top in run tile-route-20 (synthesis and placement of tile-route-19, then from the clock tree at commit e9dc4c4). `signoff run` gives SIGNOFF PASS at both levels on the end-of-life view, and every project script passes: the top meets setup (+26.3 ps), hold (+7.0 ps at FF), the 60 ps clock transition (44.1 ps at TT in sign-off, 51.0 ps at `SS_EOL` in `make clock-slew`) and flat timing across the hierarchy (+24.2 ps setup). Flat hold is +4.3 ps, across the partition boundary into `u_right_return`, under the +5 ps that a release keeps, and the placed cells of both levels stay over their targets (rows in `signoff/pending`). Release 1.2 is not declared: it needs one `make signoff` from a fresh clone with an empty build folder, which has not been run on this commit. The table below gives tile-route-20's figures beside release 1.1's.
+The main branch is past release 1.1. Both levels give SIGNOFF PASS on it (run tile-route-20 at the top), and release 1.2, one `make signoff` from a fresh clone, is still to be made. It mends five RTL defects that directed tests at the tile's ports found, each with a testbench run that fails on the old RTL: the run's end was taken a cycle early when the last site waited for room in the result buffer, so STATUS read DONE up to 82 cycles before the last result word in the bench and a START was taken then; a waiting AXI4-Lite response dropped its VALID across a core reset alone; core events of the last cycles before a core reset were lost; at `LANES` = 3 the link buffer sent only 192 of every flit's 256 bits (`make bench-lanes3` runs the bench at three lanes); and the second mend left the response valid outputs at their power-up values while the core reset holds `ctrl_clk`, so a master with its readies at 1 could take responses that it never asked for (`make power-up` runs the bench's `power_up` test from 64 random start states). It also holds both levels' clock trees to the 60 ps clock transition at `SS_EOL`, which the project's own `make clock-slew` measures (sign-off judges clock pins at TT only), and `make signoff` counts a level as signed off only on SIGNOFF PASS. Both levels are laid out with all of these changes: the partition in run rhs-route-14 and the top in run tile-route-20 (synthesis and placement of tile-route-19, then from the clock tree at commit e9dc4c4). `signoff run` gives SIGNOFF PASS at both levels on the end-of-life view, and every project script passes: the top meets setup (+26.3 ps), hold (+7.0 ps at FF), the 60 ps clock transition (44.1 ps at TT in sign-off, 51.0 ps at `SS_EOL` in `make clock-slew`) and flat timing across the hierarchy (+24.2 ps setup). Two targets are still missed, so the design meets its sign-off but not every target: the placed cells of both levels stay over their limits (29,566 against 28,800 in the partition and 18,332 against 15,600 at the top, rows in `signoff/pending`), and flat hold, +4.3 ps across the partition boundary into `u_right_return`, is under the +5 ps that a release keeps. Release 1.2 is not declared: it needs one `make signoff` from a fresh clone with an empty build folder, which has not been run on this commit. The table below gives tile-route-20's figures beside release 1.1's.
 
 ![dslash_tile after routing: the four partitions in their slots, the hub in the upper middle slot with the link SRAMs along its top edge, and the router's notch at the upper right](doc/pictures/dslash_tile_routed.png)
 
